@@ -106,3 +106,133 @@ which the core sends continuously, one complete set per transfer. All five
 change together in one ``pclk`` cycle. The fit index in THETA, KAPPA and
 GAIN tells which fit the values belong to. The APB reset clears the copies.
 A core reset leaves them as they are until the core sends new values.
+
+5 Concurrent requests
+=====================
+
+Requests can meet on a register, on a crossing between the clocks or on a
+memory. Where two of them fall on one ``pclk`` edge, a read returns the value
+from before that edge. The crossings behind these outcomes are described in
+the specification (Tramore-CPR carrier phase and gain tracker, section 10).
+The outcome of every case is given in the following table.
+
++------------------------------------+--------------------------------------------------------------------+
+| Requests that meet                 | Outcome                                                            |
++====================================+====================================================================+
+| A staging register is written      | The write completes and changes only the staging register. The     |
+| while a transfer to the core is in | transfer carries the frozen applied copy. The value reaches the    |
+| flight                             | core with the next apply, or with a queued one if the write        |
+|                                    | completes before the queued copy is made.                          |
++------------------------------------+--------------------------------------------------------------------+
+| A staging register is written at   | The copy takes the value from before the write. The written value  |
+| the pclk edge at which a queued    | waits for the next apply.                                          |
+| apply copies the staging registers |                                                                    |
++------------------------------------+--------------------------------------------------------------------+
+| CTRL.APPLY is written with 1 while | One apply is queued, as described in section 3. Further writes add |
+| a transfer is in flight or queued  | nothing.                                                           |
++------------------------------------+--------------------------------------------------------------------+
+| CTRL.APPLY is written with 1 at    | The write counts as made while CTRL.APPLY reads 1. It queues one   |
+| the pclk edge at which a transfer  | more transfer, which starts at once, and CTRL.APPLY reads 1        |
+| completes                          | throughout.                                                        |
++------------------------------------+--------------------------------------------------------------------+
+| CTRL.APPLY is read in the pclk     | The read returns 1. Reads return 0 from the next cycle, unless an  |
+| cycle in which a transfer          | apply is queued or the core's request starts another transfer.     |
+| completes                          |                                                                    |
++------------------------------------+--------------------------------------------------------------------+
+| CTRL.APPLY is written with 1 while | The write is taken as usual. The staging registers are copied and  |
+| the core is in reset               | the transfer waits for the core. After the core reset the same     |
+|                                    | transfer serves the core's own request, and the core loads it at   |
+|                                    | block 1 or later.                                                  |
++------------------------------------+--------------------------------------------------------------------+
+| CTRL.APPLY is written with 1 in    | The write is taken as usual, and the staging registers, still at   |
+| the first access after the APB     | their defaults, are copied. The transfer also serves a request     |
+| reset                              | that the core raised after its own reset.                          |
++------------------------------------+--------------------------------------------------------------------+
+| CTRL.APPLY is written with 1 in    | The write takes precedence. One transfer carries the staging       |
+| the pclk cycle in which the APB    | registers copied by the write and serves the core's request as     |
+| side takes the core's request      | well.                                                              |
++------------------------------------+--------------------------------------------------------------------+
+| The core requests the applied copy | If the core sees that transfer's request after its reset, the      |
+| while a transfer is in flight      | transfer serves it. Otherwise a transfer of the applied copy as it |
+|                                    | stands starts once the one in flight completes, unless a queued    |
+|                                    | apply's transfer serves it first.                                  |
++------------------------------------+--------------------------------------------------------------------+
+| The core requests the applied copy | The request waits and is answered after the APB reset, with the    |
+| while the APB side is in reset     | applied copy at its defaults.                                      |
++------------------------------------+--------------------------------------------------------------------+
+| THETA, KAPPA, GAIN, PILOT_SLIPS or | The read returns the value from before the update. The five        |
+| LOAD is read in the pclk cycle in  | registers always hold one complete set, but two reads can return   |
+| which the copies are updated       | different sets, which the fit index tells apart.                   |
++------------------------------------+--------------------------------------------------------------------+
+| Core reset during a transfer to    | The core's side returns to idle and its copy to the defaults. The  |
+| the core                           | core then loads the applied copy at a block boundary after the     |
+|                                    | reset, from the transfer in flight or from one that its own        |
+|                                    | request starts. A load taken before the reset is lost, and LOAD    |
+|                                    | reports the one after it.                                          |
++------------------------------------+--------------------------------------------------------------------+
+| Core reset during a status         | The core's request drops and its snapshot is kept, so the APB side |
+| transfer                           | captures a complete set or none. The copies keep the old set until |
+|                                    | the first transfer after the reset, which carries the reset values |
+|                                    | (fit index 0xFFFF).                                                |
++------------------------------------+--------------------------------------------------------------------+
+| APB reset during a transfer to the | The request is cleared at the first pclk edge of the reset and the |
+| core                               | applied copy at the fourth. The core holds the complete old or the |
+|                                    | complete new configuration, and LOAD shows which. Nothing more is  |
+|                                    | sent, and the core keeps that configuration while the applied copy |
+|                                    | is at its defaults.                                                |
++------------------------------------+--------------------------------------------------------------------+
+| APB reset during a status transfer | The copies read 0 from the first pclk edge of the reset. The       |
+|                                    | core's snapshot stays frozen, and the first transfer after the     |
+|                                    | reset refreshes the copies with a complete set.                    |
++------------------------------------+--------------------------------------------------------------------+
+| Both resets together, overlapping  | Each side behaves as for its own reset. After both, the core runs  |
+| in any way                         | on the default configuration from beat 0 and requests the applied  |
+|                                    | copy, which the APB side sends at its defaults unless an apply     |
+|                                    | comes first. LOAD then shows a load count of 1.                    |
++------------------------------------+--------------------------------------------------------------------+
+| An input beat in the first cycle   | Beats before the third rising edge of clk after rst_n rises are    |
+| after the core reset               | ignored. The beat at that edge is beat 0 and is processed like any |
+|                                    | other. Its output appears LATENCY cycles later, and every out_*    |
+|                                    | port is 0 until then.                                              |
++------------------------------------+--------------------------------------------------------------------+
+| An APB access in the first cycle   | apb_pready stays 0 until the second rising edge of pclk after      |
+| after the APB reset                | presetn rises, so the access takes wait states and then completes  |
+|                                    | normally. The earliest completion is at the third edge.            |
++------------------------------------+--------------------------------------------------------------------+
+| An APB access while the core is in | The access is served normally. Staging writes and CTRL.APPLY are   |
+| reset                              | taken, and status reads return the set held before the core reset. |
++------------------------------------+--------------------------------------------------------------------+
+| Input beats while the APB side is  | The beats are processed normally with the configuration that the   |
+| in reset                           | core holds. The status copies are not updated until the APB reset  |
+|                                    | ends.                                                              |
++------------------------------------+--------------------------------------------------------------------+
+| A configuration load and a pilot   | The load takes effect on the first beat of a block, and that beat  |
+| in the same beat                   | is handled entirely under the new configuration. The load unlocks  |
+|                                    | the pilot grid and this pilot locks it at position 0, so it is not |
+|                                    | a slip. Its weight is 63 whatever the new table holds.             |
++------------------------------------+--------------------------------------------------------------------+
+| Two or more pilots in the beat     | The lowest lane locks the grid. Each higher lane is checked        |
+| that locks the pilot grid          | against it, and because PILOT_SPACING acts as at least 4, it       |
+|                                    | always counts as a slip.                                           |
++------------------------------------+--------------------------------------------------------------------+
+| A load while the energy window and | Each p uses the ENERGY_SCALE of its own beat and each E(k) the     |
+| the sums still hold symbols of the | weights of the beat of symbol k. Departing terms are formed again  |
+| old configuration                  | from stored fields, so the sums stay exact across the change.      |
++------------------------------------+--------------------------------------------------------------------+
+| A frame move and a configuration   | The two are independent, and the order is free.                    |
+| load at the same block             |                                                                    |
++------------------------------------+--------------------------------------------------------------------+
+| The coefficient register is        | Every reader takes the value from before the write. This is how    |
+| written in the cycle in which a    | the fit indexes of the specification's schedule are counted.       |
+| snapshot is taken or a fit is      |                                                                    |
+| selected                           |                                                                    |
++------------------------------------+--------------------------------------------------------------------+
+| An SRAM is read at the address     | This never happens. The departing word is read in the cycle before |
+| written in the same cycle          | its address is written again.                                      |
++------------------------------------+--------------------------------------------------------------------+
+| Both reads of the energy pair in   | The two words belong to beats whose numbers differ by an odd       |
+| one cycle                          | number, so they always fall in different macros.                   |
++------------------------------------+--------------------------------------------------------------------+
+| The solver's multiplier and        | They are used on a fixed schedule every block, so no two uses meet |
+| divider                            | and no result waits.                                               |
++------------------------------------+--------------------------------------------------------------------+

@@ -84,7 +84,7 @@ a, pilot amplitude          8      no        ADC step
 theta                       16     no        turn / 65536, wraps
 kappa                       16     yes       turn / 2^20 per energy step
 gain                        16     no        Q8.8 of the pilot amplitude
-S0 .. S4, NP, SA            32     see 4.4   modular
+S0 .. S4, NP, SA            32     see 4.1   modular
 ==========================  =====  ========  ==================================
 
 2.3 Narrowing
@@ -345,6 +345,11 @@ snapshot's frame:
 
    theta = (f(j) * 64 + theta_off) mod 65536
 
+Because a fit is relative to the frame that its own snapshot carried, and the
+frame moves only by the rounded theta less the frame in force (section 4.2),
+the four fits in flight move the frame once, where moving it by each fit's
+offset would take a constant phase of 20 steps to frames of 20, 40, 60 and 80.
+
 5.3 Special cases
 -----------------
 
@@ -412,7 +417,36 @@ exceed 300 cycles.
 7 Latency
 =========
 
-The latency table is filled in from the RTL.
+The latency from the input port to the output port is the same for every
+beat and must not exceed 300 core cycles. Until the RTL gives its own
+figures, the first budget stands, as listed in the following table.
+
+==============================================  ===============
+Stage                                           Budget (cycles)
+==============================================  ===============
+Input stage and energy window                   8
+Provisional derotator and slicer                11
+Products, net change and add to the sums        7
+Half window (newest symbol to window centre)    128
+Wait for the block's snapshot                   4
+Solver                                          32
+Final derotator and output register             8
+Total                                           198
+==============================================  ===============
+
+The schedule of section 5.5 ties the stages together in two places. The
+provisional derotator must hold fit b - 8 when beat 8b reaches it. The last
+beat of block b - 8 passes the derotator 57 cycles ahead of beat 8b, and its
+fit is written 18 + 32 = 50 cycles later, where 18 is the budget from the
+derotator to the add into the sums. About 7 cycles can therefore be added to
+the slicer and the sums before C(b - 8) comes too late. The final derotator
+needs fit b + 15, whose snapshot follows beat 8b by 127 beats, so with the
+budget's depths the latency must be at least about 26 + 127 + 32 + 8 = 193
+cycles. The budget's total of 198 is the more generous figure.
+
+The symbol delay D, from the symbol write after the energy window to the
+final derotator's read, is 198 - 8 - 8 = 182 cycles in the budget. The ring
+of 256 words limits it to 255.
 
 8 Memories
 ==========
@@ -425,17 +459,499 @@ macro is chosen by the low bit of the word address and the macro address is
 the upper seven bits. No macro is read at the address written in the same
 cycle. Lane l occupies bits [16l + 15 : 16l] of a word.
 
-===========  =============================  ===================================
-Pair         Instances                      Lane field (16 bits)
-===========  =============================  ===================================
+===========  ==============================  ============================
+Pair         Instances                       Lane field (16 bits)
+===========  ==============================  ============================
 Symbol       ``u_sym_ram0``, ``u_sym_ram1``  I [7:0], Q [15:8]
 Energy       ``u_nrg_ram0``, ``u_nrg_ram1``  E [6:0], pilot [7], a [15:8]
 Error        ``u_err_ram0``, ``u_err_ram1``  e [9:0], s [15:10]
-===========  =============================  ===================================
+===========  ==============================  ============================
 
 The departing word of the energy and error pairs is read in the cycle before
 its address is written again. For the first 256 beats after the core reset
 the memories hold no valid words and the departing terms are taken as zero.
-The energy pair is read twice a cycle: the departing word, and E(k) for the
-final derotator at a delay that differs from 256 by an odd number of beats,
-so the two reads always fall in different macros.
+The energy pair is read twice a cycle, for the departing word and for E(k) of
+the final derotator. The two words read in one cycle belong to beats whose
+numbers differ by an odd number, so they always fall in different macros.
+
+9 Clocks, resets and modes
+==========================
+
+9.1 Clocks and modes
+--------------------
+
+The block has two clocks, asynchronous to each other, and two modes. In
+``func`` both ``test_mode`` and ``scan_en`` are 0. In ``shift`` both are 1,
+and ``rst_n`` and ``presetn`` are held inactive. The clocks are listed in the
+following table.
+
+============  ========  ==========  ==========  =================  ================
+Clock         Port      func        shift       Setup uncertainty  Hold uncertainty
+============  ========  ==========  ==========  =================  ================
+``core_clk``  ``clk``   0.941 ns    10 ns       28 ps              8 ps
+``apb_clk``   ``pclk``  5 ns        10 ns       150 ps             8 ps
+============  ========  ==========  ==========  =================  ================
+
+The core period follows from the symbol rate, four symbols a cycle at
+4.25 GBd. Signals between the clocks pass only through the crossings of
+section 10.
+
+9.2 Port timing
+---------------
+
+The port budgets in ``func`` are listed in the following table. Every input
+is driven by ``BUFx4_ASAP7_75t_R`` and every output is loaded with 3 fF. In
+``shift`` every port takes half the shift period.
+
+==============================================  ============  ==============================
+Ports                                           Clock         Budget
+==============================================  ============  ==============================
+``in_*``                                        ``core_clk``  376 ps input delay
+``out_*``                                       ``core_clk``  423 ps output delay
+``apb_*``                                       ``apb_clk``   2.75 ns input and output delay
+``rst_n``, ``presetn``, ``test_mode``, scan     own clock     half the period
+==============================================  ============  ==============================
+
+9.3 Reset scheme
+----------------
+
+Each reset asserts asynchronously and is released through a two-stage
+``tcpr_reset_sync`` in its own domain, ``rst_n`` into ``core_clk`` and
+``presetn`` into ``apb_clk``. The synchronizer's output falls as soon as the
+pin does and rises at the second rising edge of its clock after the pin
+rises. ``test_mode`` bypasses the synchronizer, so that in scan test each
+domain's reset follows its pin. Every other register takes a synchronous
+reset from the synchronizer's output, because no ASAP7 scan flip-flop has an
+asynchronous reset. The clocks must therefore run during a reset.
+
+Beat 0 is the beat on the input port at the third rising edge of ``clk``
+after ``rst_n`` rises, when ``rst_n`` changes away from a rising edge.
+Likewise the first APB access that can complete does so at the third rising
+edge of ``pclk`` after ``presetn`` rises.
+
+No port accepts a transfer while the logic behind it is in reset. During the
+core reset ``in_valid`` is ignored and every ``out_*`` port is 0 from the
+first rising edge of ``clk``. During the APB reset ``apb_pready`` is 0, so no
+access completes, and the APB side neither sends nor captures anything.
+
+9.4 Each reset alone
+--------------------
+
+The effect of each reset on its own is given in the following table.
+
+=================  ==========================================  =========================================
+Reset              Returned to reset values                    Kept
+=================  ==========================================  =========================================
+Core (``rst_n``)   Pipelines and valid flags, energy window    Memory contents (unused for 256 beats),
+                   history, sums, frame and offset history,    the core's status snapshot, every APB
+                   coefficient register (fit index 0xFFFF),    register and the applied copy
+                   pilot grid and slip count, block counter,
+                   core copy of the configuration, LOAD's
+                   block and count, core side of both
+                   handshakes
+APB (``presetn``)  Staging registers, CTRL, status copies,     Everything in the core, which runs on
+                   APB side of both handshakes, and the        with the configuration it holds
+                   applied copy from the fourth cycle
+=================  ==========================================  =========================================
+
+After a core reset the core runs on the default configuration and requests
+the applied copy (section 10.2). An APB reset sends nothing by itself. After
+both resets the core's request is answered with the applied copy at its
+defaults, so LOAD reads a load count of 1 once the status has crossed.
+
+9.5 Minimum reset lengths
+-------------------------
+
+A reset must stay asserted until every handshake that it interrupts has
+returned to idle on both sides, which takes one handshake round trip. The
+domain in reset needs one cycle to drop its signal, the other domain three
+cycles to see it through a two-flop synchronizer (two stages and up to one
+cycle of phase) and one more to answer, and the answer three cycles of the
+first clock to pass back. With T_core = 0.941 ns and T_apb = 5 ns this is
+
+   t_rt = 4 * T_core + 4 * T_apb = 3.76 ns + 20.0 ns = 23.8 ns
+
+for either reset. The minimum lengths are given in the following table,
+counted in rising edges of the domain's own clock with the pin low.
+
+===========  ===================  ===================  =========================================
+Reset        Round trip           Minimum length       Margin
+===========  ===================  ===================  =========================================
+``rst_n``    25.3 core cycles     32 core cycles       6.3 ns, more than one ``pclk`` period
+``presetn``  4.8 ``pclk`` cycles  8 ``pclk`` cycles    16.2 ns, and covers the clear in cycle 4
+===========  ===================  ===================  =========================================
+
+10 Configuration and status crossings
+=====================================
+
+10.1 Configuration transfer
+---------------------------
+
+APB writes go to the staging registers. Writing 1 to ``CTRL.APPLY`` copies
+them into the applied copy, a second register set in the ``pclk`` domain,
+and starts a transfer. Only the applied copy ever crosses, and it is frozen
+from the start of a transfer until its end, so the core can take it without
+a synchronizer on each bit. The request and the acknowledge each pass a
+two-flop ``tcpr_sync`` into the other domain, and a transfer follows a
+four-phase handshake:
+
+1. The APB side raises the request, with the applied copy frozen.
+2. The core sees the request and, in the cycle before its input stage takes
+   the first beat of the next block, loads the whole applied copy into its
+   core copy. It writes that block's number into LOAD, increments the load
+   count, and raises the acknowledge.
+3. The APB side sees the acknowledge and drops the request.
+4. The core sees the request low and drops the acknowledge. The transfer is
+   complete when the APB side sees the acknowledge low.
+
+The applied copy is then free again, and a queued apply starts the next
+transfer. The APB side starts a transfer only while its synchronized
+acknowledge is low. The block at which a load takes effect depends on the
+phase of the two clocks, which is why LOAD records it. The block number
+wraps modulo 2^24 and the load count modulo 256. After a core reset the
+earliest block that a load can reach is block 1.
+
+The data paths from the applied copy to the core copy, and from the core's
+status snapshot to the APB copies (section 10.4), have no synchronizer. They
+are constrained with a datapath-only maximum delay of one core period
+(0.941 ns). The request reaches the receiving side through two flip-flops,
+so it always trails the data by more than that.
+
+10.2 Core request after its reset
+---------------------------------
+
+After a core reset the core runs on the default configuration and raises a
+request of its own, which crosses through a ``tcpr_sync`` like the others.
+The APB side answers it, once it is out of its own reset and idle, with a
+transfer of the applied copy as it stands, without copying the staging
+registers. A transfer that the core sees after its reset serves the request
+too. The core drops its request when it loads. The load is recorded in LOAD
+and unlocks the pilot grid like any other. While a transfer that answers the
+core is in flight, ``CTRL.APPLY`` reads 1 and a write of 1 to it is queued.
+
+10.3 Resets during a configuration transfer
+-------------------------------------------
+
+A core reset returns the core's side of the handshake to idle and its copy
+to the defaults. The APB side carries on. If it had already seen the
+acknowledge, it sees it fall and completes the transfer. Otherwise its
+request is still high, and the core loads the applied copy after its reset.
+Either way the core ends with the applied copy, loaded at a block boundary
+after the reset, by the transfer in flight or by one that its own request
+starts. A load taken before the reset is lost with it.
+
+An APB reset clears the request at the first rising edge of ``pclk`` in the
+reset, but the applied copy keeps its value until the fourth edge and only
+then returns to its defaults. A core that has already seen the request can
+still load while the dropped request passes its synchronizer, at most about
+four core cycles (3.8 ns) after the request falls. That is well inside the
+three ``pclk`` periods (15 ns) for which the applied copy is held. The core
+therefore always holds the complete old or the complete new configuration,
+and LOAD shows which. After the reset the applied copy is at its defaults
+while the core keeps what it had, until the next ``CTRL.APPLY`` or core
+reset. The delayed clear does not delay the release. The applied copy leaves
+reset with the rest of the APB side, so that an apply in the first access
+after the reset is taken.
+
+10.4 Status transfer
+--------------------
+
+The core's status is the coefficient register with its fit index, the pilot
+slip count and LOAD's block and count. The core loads all of it in one cycle
+into a held snapshot, raises its request, and keeps the snapshot unchanged
+until the transfer completes. The APB side copies the whole snapshot into
+THETA, KAPPA, GAIN, PILOT_SLIPS and LOAD in one ``pclk`` cycle and
+acknowledges, and the four phases complete as in section 10.1. The core then
+takes the next snapshot at once. A round trip takes about t_rt (24 ns) and a
+fit is written every 7.5 ns, so the copies skip fits and their fit index
+advances in steps of about three or four.
+
+The snapshot has no reset. A core reset drops the core's request at once and
+leaves the snapshot as it is, so a capture that the APB side has already
+begun still takes a complete set. The first snapshot after the reset carries
+the reset values. An APB reset clears the copies and the APB side of the
+handshake, while the core's snapshot stays frozen until the transfer
+completes after the reset. The copies are therefore never torn.
+
+11 Clock gating and scan
+========================
+
+11.1 Clock gating
+-----------------
+
+Every register bank with a load enable is clocked through
+``tcpr_clock_gate``, which wraps the ASAP7 integrated clock gate with its
+``SE`` pin on ``scan_en``, so that every gated register shifts in ``shift``.
+The gated banks are the solver, the sums snapshot, the coefficient register,
+the configuration copies (staging, applied and core) and the rest of the
+register file. The free-running data path is not gated.
+
+Each gate's enable includes its domain's reset, so that the synchronous reset
+is clocked into the gated bank. Two banks differ because section 10 needs
+them held. The applied copy's enable includes the delayed clear of section
+10.3 in place of the APB reset. The core's status snapshot has no reset, and
+its gate opens only when a status transfer starts.
+
+11.2 Scan
+---------
+
+Scan inserts 16 chains between ``scan_in[15:0]`` and ``scan_out[15:0]``,
+shifted at 10 ns on both clocks. The chains are listed in the following
+table.
+
+=========  ============  ===================================================
+Chains     Clock         Contents
+=========  ============  ===================================================
+0 to 14    ``core_clk``  Every core scan flip-flop, lengths within one
+15         ``apb_clk``   Every APB scan flip-flop
+=========  ============  ===================================================
+
+No chain mixes clocks, so no lockup latch is needed. The flip-flops of the
+two reset synchronizers are the only ones left out, because they have an
+asynchronous reset and no scan equivalent. The ``tcpr_sync`` flip-flops are
+scanned, but no chain ends on a synchronizer's first stage. Its output then
+drives only the second stage and one nearby scan input, never the route to a
+``scan_out`` pin. The plan's estimate of about 10,000 scan flip-flops, about
+650 of them in the APB domain, gives chains of about 620 and 650, so chain
+15 sets the shift time of about 6.5 us. The lengths are counted again on the
+scan-inserted netlist.
+
+12 Floorplan
+============
+
+12.1 Outline
+------------
+
+The core is a rectangle of 1.6 to 1 with its long side east to west. It is
+sized for 53% utilization at the start of placement, counting the cells of
+the scan-replaced netlist, the taps and the macros over the core area, and it
+is fixed at RTL freeze. The derivation from the plan's estimates is given in
+the following table.
+
+=========================================  ================
+Item                                       Area (um^2)
+=========================================  ================
+Cells, first synthesis estimate            7,300
+Scan flip-flops, 0.073 um^2 more each      730
+Taps                                       100
+Macros, 6 x 8.36 x 33.6 um                 1,685
+Total                                      9,815
+Core at 53%, 9,815 / 0.53                  18,519
+=========================================  ================
+
+The width is sqrt(1.6 * 18,519) = 172.1 um and the height 172.1 / 1.6 =
+107.6 um, so the core is about 172 x 108 um, snapped to the placement grid
+(400 rows). The figure is derived again from the scan-replaced netlist at RTL
+freeze. The CI floorplan check then holds the placed design to 53% within
+one percentage point and to the 1.6 ratio within the placement grid.
+
+12.2 Macros
+-----------
+
+The six macros stand in one row along the north edge, flush with the core,
+as three back-to-back pairs whose pin edges face outward. In its own
+orientation a macro has all its pins on its west edge (M4), so the west
+macro of each pair is placed ``R0`` and the east one ``MY``. Each pin edge
+faces a channel of at least 10 um, and the two pin edges that face each
+other between the error and energy pairs share a channel of 20 um. The
+error and energy pairs are centred on the middle third, above the window
+sums, and the symbol pair is centred on the east third, beside the final
+derotator. A placement keep-out of 2 um surrounds each pair to leave room
+for pin access. Logic fills the channels and the rows below. The positions
+at the estimated core size are listed in the following table, with the row
+at y = 74.4 to 108.0 um.
+
+=================  ===========  ===========  =========
+Instance           x (um)       Orientation  Pins face
+=================  ===========  ===========  =========
+``u_err_ram0``     59.28        ``R0``       west
+``u_err_ram1``     67.64        ``MY``       east
+``u_nrg_ram0``     96.00        ``R0``       west
+``u_nrg_ram1``     104.36       ``MY``       east
+``u_sym_ram0``     134.97       ``R0``       west
+``u_sym_ram1``     143.33       ``MY``       east
+=================  ===========  ===========  =========
+
+12.3 Units and pins
+-------------------
+
+The units are placed by thirds of the width, following the data from west
+to east, as listed in the following table. The register file and the APB
+halves of both crossings sit at the south edge next to the APB pins, and the
+core copy of the configuration sits in the west third beside its users.
+
+============  =============  ================================================
+Third         x (um)         Units
+============  =============  ================================================
+West          0 to 57.3      Input stage, energy window, slicer, pilot grid
+Middle        57.3 to 114.7  Product terms, window sums, solver
+East          114.7 to 172   Final derotator and output registers
+============  =============  ================================================
+
+The pin placement is given in the following table.
+
+====================================================================  =====  ======  ==============================
+Pins                                                                  Edge   Layers  Position
+====================================================================  =====  ======  ==============================
+``in_*``                                                              west   M4, M6  centred
+``out_*``                                                             east   M4, M6  centred
+``apb_*``                                                             south  M5      near x = 57 um, between the
+                                                                                     configuration's users and the
+                                                                                     status sources
+``clk``, ``rst_n``, ``pclk``, ``presetn``, ``test_mode``, ``scan_*``  south  M5      rest of the edge
+====================================================================  =====  ======  ==============================
+
+13 Power and routing
+====================
+
+13.1 Power grid
+---------------
+
+The standard cells are fed by M1 and M2 rails along every row. Straps run on
+M8 (east to west) and M9 (north to south), and the block's supply pins are on
+M9. Via stacks join the M2 rails to the M8 straps. Each macro's M4 supply
+pins are joined by M5 straps over the macro, which reach M8 through stacks of
+their own. Every stack that passes M7, over logic or over a macro, is placed
+off the reserved tracks of section 13.3. The strap widths and pitches are set
+by the drop analysis, and the share f of M7 that the grid takes follows from
+them.
+
+The static IR drop is at most 3% of the supply on each rail, 18.9 mV at
+0.63 V on VDD and on VSS separately, fed from the block's M9 pins. The power
+comes from the activity of the workload run, with 4 mW added to what the
+Liberty gives for each SRAM macro. The macro Liberty is typical only, so
+drop figures that rest on it are estimates.
+
+13.2 Threshold voltages
+-----------------------
+
+Synthesis maps to RVT and LVT cells. SLVT cells are used only where timing
+repair needs them, and they are at most 32% of the cells of the final
+netlist, counted by instance with taps and fillers left out.
+
+13.3 Routing layers and the M7 reserve
+--------------------------------------
+
+Signals are routed on M1 to M7, and M8 and M9 carry power only. The chip's
+routes cross the block north to south on a third of the M7 tracks. They need
+the same tracks free over the full height, because they cannot change track
+over the block, where M6 is the block's own and M8 is power. A fixed third
+of the M7 tracks is therefore reserved from edge to edge. Counting from the
+first M7 track at the west edge of the core, tracks 0 to 3 of every 12 are
+reserved (4 tracks of 64 nm pitch in every 0.768 um). Their period is far
+smaller than a region of the report, so every region holds one third of
+reserved tracks within one track. The 8 free tracks between bands leave room
+for multi-cut via stacks. The reserved tracks are covered by routing
+blockages from the south edge to the north edge, and no power shape is
+placed on them.
+
+A per-region share of two-thirds alone does not keep any track free.
+Three tracks and three regions stacked north to south show why. If the
+north region uses tracks 1 and 2, the middle one tracks 2 and 3 and the
+south one tracks 1 and 3, every region is at two-thirds, yet no track is
+free from edge to edge.
+
+The global router sees the M7 tracks that the grid leaves, 1 - f of them,
+and the block's signals may use 2/3 - f of all tracks. Its M7 reduction is
+therefore
+
+   r = 1 - (2/3 - f) / (1 - f)
+
+which is 0.40 at f = 0.16, for example. The grid script measures f on its
+own shapes and sets r from it. The router must see the reserved third only
+once, through this reduction, so the routing blockages on the reserved tracks
+are added after global routing and before detailed routing.
+
+The routed database is checked by a per-region report of M7 track use. The
+core is divided into regions of 10 x 10 um from its south-west corner, the
+last column and row taking the remainder. In each region a track counts as
+used where any M7 shape of the block overlaps it, grid and signal shapes
+together, and at most two-thirds of the tracks may be used. The report also
+fails if any shape lies on a reserved track anywhere in the block.
+
+14 Sign-off
+===========
+
+14.1 Sign-off command
+---------------------
+
+Sign-off is the ``signoff`` command with ``signoff/tramore_cpr.toml``, which
+includes the locked ``signoff/tramore_cpr.limits.toml``. There is one level,
+``tramore_cpr``. Timing is checked in ``func`` and ``shift`` at SS, 0.63 V,
+100 C with 5% OCV, and hold also at FF, with extracted parasitics. The
+design is signed off when one ``make signoff`` run from a clean checkout
+gives SIGNOFF PASS and the project's own checks of section 14.3 pass. Until
+then each miss stands in ``signoff/pending`` with its figure.
+
+14.2 Testbench
+--------------
+
+The self-checking testbench compares every output beat and every register
+read bit-exactly with the model, and checks in every run that each beat
+leaves exactly LATENCY cycles after it entered. Each run prints
+``FIGURE latency_cycles``, and the workload run also prints
+``FIGURE symbols_per_cycle``. The command takes them as
+``bench_max_latency_cycles``, at most 300 over all runs, and
+``bench_symbols_per_cycle``, at least 4.0. The runs are listed in the
+following table.
+
+===============  ============================================================
+Run              Traffic and checks
+===============  ============================================================
+``workload``     Sustained 16QAM with pilots and a known nonlinear
+                 coefficient, fitted kappa and gain within tolerance of their
+                 true values, activity for power
+``drift``        Laser phase drifting over half a turn, so the frame moves
+                 often, then a full window of invalid beats and more traffic,
+                 which shows any residue left in the sums
+``wrap``         Frequency offset that wraps the offset history within the run
+``singular``     kappa fitted on 16QAM, then a window of constant energy
+``fullscale``    Full-scale symbols, pilots at s = 63, E near 127, amplitudes
+                 near 180, with frame drift
+``pilots``       Pilot phase offset after reset and injected off-grid
+                 pilots, PILOT_SLIPS read over APB
+``config``       Apply in mid-traffic and twice in quick succession, LOAD read
+                 and the output checked from that block on
+``core_reset``   Core reset alone in mid-traffic, during a table rewrite and in
+                 each cycle of a transfer, beat in the first cycle after
+``apb_reset``    APB reset alone in mid-traffic and in each cycle of a
+                 transfer, access in the first cycle after
+``both_resets``  Both resets together at their minimum lengths from a random
+                 start state
+``gaps``         Bursts of invalid beats between valid ones
+===============  ============================================================
+
+Every reset in these runs is applied at its minimum length of section 9.5.
+Sign-off repeats every run on the synthesized and final netlists from random
+start states.
+
+14.3 Project checks
+-------------------
+
+The checks that the command does not make are the project's own scripts,
+listed in the following table.
+
+====================================  ========================================  ================
+Check                                 Passes when                               Runs in
+====================================  ========================================  ================
+Scan flush                            A pattern shifts through every chain in   ``make signoff``
+                                      ``shift`` and arrives intact
+Four-state reset simulation (Icarus)  No output but ``scan_out`` is unknown     ``make signoff``
+                                      after both resets at minimum length
+Vt mix                                SLVT at most 32% of cells (13.2)          ``make signoff``
+Outline and utilization               Section 12.1 holds on the final layout    ``make signoff``
+M7 report                             Section 13.3 holds on the routed          ``make signoff``
+                                      database
+Floorplan and scan settings           Utilization, keep-outs, pin sides,        CI
+                                      macro orientation, chains and routing
+                                      layers as in sections 11 to 13, on the
+                                      placed database
+====================================  ========================================  ================
+
+CI runs ``signoff run signoff/tramore_cpr.toml --only lock,design,bench``,
+with mutants from the first landing whose testbench passes and coverage from
+RTL freeze. It also runs the flow through global placement, which fails on
+an unconstrained endpoint, a constraint that matches nothing, an illegal
+macro or an unconnected supply, then ``signoff run --early`` on the placed
+database and the floorplan and scan settings check. ``make signoff`` runs the
+whole flow to GDS, the command and every check above.
