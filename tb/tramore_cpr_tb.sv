@@ -479,11 +479,12 @@ module tramore_cpr_tb;
       #2.3;
       if (apb_pready !== 1'b1 || apb_pslverr !== 1'b0)
         fail($sformatf("APB write %h: pready %b pslverr %b", addr, apb_pready, apb_pslverr));
-      #(0.2 + delay_ps / 1000.0);
-      presetn     = 1'b0;
+      #0.3;
       apb_psel    = 1'b0;
       apb_penable = 1'b0;
       apb_pwrite  = 1'b0;
+      #(delay_ps / 1000.0 - 0.1);
+      presetn     = 1'b0;
     end
     for (int k = 0; k < length; k++) begin
       @(posedge pclk);

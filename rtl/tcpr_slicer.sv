@@ -1,0 +1,285 @@
+// =============================================================================
+// tcpr_slicer.sv: provisional derotator and 16QAM slicer
+// =============================================================================
+
+module tcpr_slicer
+  import tcpr_pkg::*;
+(
+  input  logic                              clk,
+  input  logic                              core_rst_n,
+  input  logic                              scan_en,
+
+  input  logic [TABLE_SIZE*SOFT_W-1:0]      cfg_table,
+
+  input  logic [COEF_W-1:0]                 coef_theta,
+  input  logic [COEF_W-1:0]                 coef_kappa,
+  input  logic [COEF_W-1:0]                 coef_index,
+
+  input  logic                              window_live,
+  input  logic                              window_valid,
+  input  logic                              window_block_start,
+  input  logic                              window_load,
+  input  logic [LANES-1:0]                  window_pilot,
+  input  logic [LANES*16-1:0]               window_data,
+  input  logic [LANES*ENERGY_W-1:0]         window_energy,
+
+  output logic                              sl_live,
+  output logic                              sl_valid,
+  output logic                              sl_blk_start,
+  output logic [LANES-1:0]                  sl_pilot,
+  output logic [LANES*ENERGY_W-1:0]         sl_energy,
+  output logic [LANES*AMP_W-1:0]            sl_amp,
+  output logic [LANES*PHASE_W-1:0]          sl_phase,
+  output logic [LANES*SOFT_W-1:0]           sl_weight
+);
+
+  // ---------------------------------------------------------------------------
+  // Beat delay line
+  // ---------------------------------------------------------------------------
+
+  // Stages 0 to 9 are input, two phase stages, lookup, multiply, add,
+  // narrowing, decision, detector products and detector sum. The stream
+  // registers follow as stage 10.
+  localparam int DEPTH          = 10;
+  localparam int SAMPLE_STAGE   = 3;
+  localparam int ROTATED_STAGE  = 6;
+  localparam int TABLE_STAGE    = 8;
+  localparam logic [COEF_W-1:0] FIRST_FIT = -16'sd8;
+
+  logic [DEPTH-1:0]                         live_pipe;
+  logic [DEPTH-1:0]                         valid_pipe;
+  logic [DEPTH-1:0]                         start_pipe;
+  logic [DEPTH-1:0]                         load_pipe;
+  logic [DEPTH-1:0][LANES-1:0]              pilot_pipe;
+  logic [DEPTH-1:0][LANES*ENERGY_W-1:0]     energy_pipe;
+  logic [SAMPLE_STAGE:0][LANES*16-1:0]      data_pipe;
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      live_pipe  <= '0;
+      valid_pipe <= '0;
+      start_pipe <= '0;
+      load_pipe  <= '0;
+      pilot_pipe <= '0;
+    end else begin
+      live_pipe  <= {live_pipe[DEPTH-2:0], window_live};
+      valid_pipe <= {valid_pipe[DEPTH-2:0], window_valid};
+      start_pipe <= {start_pipe[DEPTH-2:0], window_block_start};
+      load_pipe  <= {load_pipe[DEPTH-2:0], window_load};
+      pilot_pipe <= {pilot_pipe[DEPTH-2:0], window_pilot};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    energy_pipe <= {energy_pipe[DEPTH-2:0], window_energy};
+    data_pipe   <= {data_pipe[SAMPLE_STAGE-1:0], window_data};
+  end
+
+  // ---------------------------------------------------------------------------
+  // Fit C(b - 8)
+  // ---------------------------------------------------------------------------
+
+  logic                 fit_select;
+  logic [COEF_W-1:0]    fit_wanted;
+  logic [COEF_W-1:0]    theta_bias;
+  logic [COEF_W-1:0]    kappa;
+
+  assign fit_select = window_live & window_block_start;
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n)
+      fit_wanted <= FIRST_FIT;
+    else if (fit_select)
+      fit_wanted <= fit_wanted + 16'd1;
+  end
+
+  // The gain is not used here
+  tcpr_coef_select u_fit (
+    .clk          (clk),
+    .core_rst_n   (core_rst_n),
+    .scan_en      (scan_en),
+    .coef_theta   (coef_theta),
+    .coef_kappa   (coef_kappa),
+    .coef_gain    ('0),
+    .coef_index   (coef_index),
+    .select       (fit_select),
+    .select_index (fit_wanted),
+    .theta_bias   (theta_bias),
+    .kappa        (kappa),
+    .gain         ()
+  );
+
+  // ---------------------------------------------------------------------------
+  // Reliability table copy
+  // ---------------------------------------------------------------------------
+
+  logic                               table_enable;
+  logic                               table_clock;
+  logic [TABLE_SIZE-1:0][SOFT_W-1:0]  table_copy;
+
+  assign table_enable = load_pipe[TABLE_STAGE] | ~core_rst_n;
+
+  tcpr_clock_gate u_table_gate (
+    .clk     (clk),
+    .enable  (table_enable),
+    .scan_en (scan_en),
+    .gclk    (table_clock)
+  );
+
+  always_ff @(posedge table_clock) begin
+    table_copy <= cfg_table;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Lanes
+  // ---------------------------------------------------------------------------
+
+  localparam logic [13:0] DETECTOR_GAIN_2  = 14'd10430;
+  localparam logic [13:0] DETECTOR_GAIN_10 = 14'd2086;
+  localparam logic [13:0] DETECTOR_GAIN_18 = 14'd1159;
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+    logic signed [IQ_W-1:0]   rotated_i;
+    logic signed [IQ_W-1:0]   rotated_q;
+    logic [PHASE_W-1:0]       phase_rotated;
+    logic                     pilot_rotated;
+
+    tcpr_derotator u_derotator (
+      .clk        (clk),
+      .theta_bias (theta_bias),
+      .kappa      (kappa),
+      .energy     (energy_pipe[0][ENERGY_W*lane +: ENERGY_W]),
+      .sample_i   (data_pipe[SAMPLE_STAGE][16*lane +: 8]),
+      .sample_q   (data_pipe[SAMPLE_STAGE][16*lane+8 +: 8]),
+      .rotated_i  (rotated_i),
+      .rotated_q  (rotated_q),
+      .phase      (phase_rotated)
+    );
+
+    assign pilot_rotated = pilot_pipe[ROTATED_STAGE][lane];
+
+    // Decisions
+    logic                     outer_i;
+    logic                     outer_q;
+    logic signed [2:0]        decision_i;
+    logic signed [2:0]        decision_q;
+
+    assign outer_i    = pilot_rotated | (rotated_i[7] ^ rotated_i[6]);
+    assign outer_q    = pilot_rotated | (rotated_q[7] ^ rotated_q[6]);
+    assign decision_i = rotated_i[7] ? (outer_i ? -3'sd3 : -3'sd1) : (outer_i ? 3'sd3 : 3'sd1);
+    assign decision_q = rotated_q[7] ? (outer_q ? -3'sd3 : -3'sd1) : (outer_q ? 3'sd3 : 3'sd1);
+
+    // Detector, error vector and magnitude
+    logic signed [10:0]       detector_next;
+    logic signed [8:0]        error_i_next;
+    logic signed [8:0]        error_q_next;
+    logic signed [10:0]       detector;
+    logic [1:0]               outer_count;
+    logic signed [8:0]        error_i;
+    logic signed [8:0]        error_q;
+    logic [8:0]               magnitude_i;
+    logic [8:0]               magnitude_q;
+    logic [PHASE_W-1:0]       phase_decision;
+
+    assign detector_next = rotated_q * decision_i - rotated_i * decision_q;
+    assign error_i_next  = rotated_i - 9'sd32 * decision_i;
+    assign error_q_next  = rotated_q - 9'sd32 * decision_q;
+
+    always_ff @(posedge clk) begin
+      detector       <= detector_next;
+      outer_count    <= {1'b0, outer_i} + {1'b0, outer_q};
+      error_i        <= error_i_next;
+      error_q        <= error_q_next;
+      magnitude_i    <= rotated_i[7] ? 9'd0 - {rotated_i[7], rotated_i} : {1'b0, rotated_i};
+      magnitude_q    <= rotated_q[7] ? 9'd0 - {rotated_q[7], rotated_q} : {1'b0, rotated_q};
+      phase_decision <= phase_rotated;
+    end
+
+    // Detector gain, split at bit 7
+    logic [13:0]              detector_gain;
+    logic signed [17:0]       gain_high;
+    logic signed [17:0]       gain_low;
+    logic [8:0]               error_sum;
+    logic [8:0]               magnitude_sum;
+    logic [PHASE_W-1:0]       phase_product;
+
+    always_comb begin
+      case (outer_count)
+        2'd0:    detector_gain = DETECTOR_GAIN_2;
+        2'd1:    detector_gain = DETECTOR_GAIN_10;
+        default: detector_gain = DETECTOR_GAIN_18;
+      endcase
+    end
+
+    always_ff @(posedge clk) begin
+      gain_high     <= detector * $signed({1'b0, detector_gain[13:7]});
+      gain_low      <= detector * $signed({1'b0, detector_gain[6:0]});
+      error_sum     <= (error_i[8] ? 9'd0 - error_i : error_i) + (error_q[8] ? 9'd0 - error_q : error_q);
+      magnitude_sum <= magnitude_i + magnitude_q;
+      phase_product <= phase_decision;
+    end
+
+    // Detector sum, error index and amplitude
+    logic signed [21:0]       scaled;
+    logic [4:0]               error_index;
+    logic [15:0]              amplitude;
+    logic [PHASE_W-1:0]       phase_scaled;
+    logic [8:0]               error_rounded;
+
+    assign error_rounded = (error_sum + 9'd1) >> 1;
+
+    // abs(z * G) is at most 669,568 over all derotated values, so r never
+    // reaches the clamp at -512 or 511 and none is built. The amplitude sum
+    // (abs(I') + abs(Q')) * 181 + 128 is at most 46,464 and needs no clamp.
+    always_ff @(posedge clk) begin
+      scaled       <= $signed({gain_high, 7'b0}) + gain_low + 22'sd2048;
+      error_index  <= (error_rounded > 9'd31) ? 5'd31 : error_rounded[4:0];
+      amplitude    <= magnitude_sum * 8'd181 + 16'd128;
+      phase_scaled <= phase_product;
+    end
+
+    // Residual phase, weight and stream registers
+    logic [PHASE_W-1:0]       residual;
+    logic [SOFT_W-1:0]        weight;
+
+    assign residual = scaled[21:12];
+
+    always_comb begin
+      if (!valid_pipe[DEPTH-1])
+        weight = '0;
+      else if (pilot_pipe[DEPTH-1][lane])
+        weight = 6'd63;
+      else
+        weight = table_copy[error_index];
+    end
+
+    always_ff @(posedge clk) begin
+      sl_phase[PHASE_W*lane +: PHASE_W] <= phase_scaled + residual;
+      sl_weight[SOFT_W*lane +: SOFT_W]  <= weight;
+      sl_amp[AMP_W*lane +: AMP_W]       <= amplitude[15:8];
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Stream flags
+  // ---------------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    sl_energy <= energy_pipe[DEPTH-1];
+  end
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      sl_live      <= 1'b0;
+      sl_valid     <= 1'b0;
+      sl_blk_start <= 1'b0;
+      sl_pilot     <= '0;
+    end else begin
+      sl_live      <= live_pipe[DEPTH-1];
+      sl_valid     <= valid_pipe[DEPTH-1];
+      sl_blk_start <= start_pipe[DEPTH-1];
+      sl_pilot     <= pilot_pipe[DEPTH-1];
+    end
+  end
+
+endmodule
