@@ -31,13 +31,17 @@ module tcpr_coef_select
   // History
   // ---------------------------------------------------------------------------
 
-  logic [HISTORY-1:0][COEF_W-1:0] history_theta;
+  // theta is kept with half a step of m added, for the rounding of m. The
+  // add comes before the selection to keep it off the compare path.
+  logic [COEF_W-1:0]              live_bias;
+  logic [HISTORY-1:0][COEF_W-1:0] history_bias;
   logic [HISTORY-1:0][COEF_W-1:0] history_kappa;
   logic [HISTORY-1:0][COEF_W-1:0] history_gain;
   logic [HISTORY-1:0][COEF_W-1:0] history_index;
   logic                           history_enable;
   logic                           history_clock;
 
+  assign live_bias      = coef_theta + 16'd32;
   assign history_enable = (coef_index != history_index[0]) | ~core_rst_n;
 
   tcpr_clock_gate u_history_gate (
@@ -49,12 +53,12 @@ module tcpr_coef_select
 
   always_ff @(posedge history_clock) begin
     if (!core_rst_n) begin
-      history_theta <= '0;
+      history_bias  <= {HISTORY{16'd32}};
       history_kappa <= '0;
       history_gain  <= '0;
       history_index <= {HISTORY{NO_FIT}};
     end else begin
-      history_theta <= {history_theta[HISTORY-2:0], coef_theta};
+      history_bias  <= {history_bias[HISTORY-2:0], live_bias};
       history_kappa <= {history_kappa[HISTORY-2:0], coef_kappa};
       history_gain  <= {history_gain[HISTORY-2:0], coef_gain};
       history_index <= {history_index[HISTORY-2:0], coef_index};
@@ -67,23 +71,23 @@ module tcpr_coef_select
 
   // A fit index that is not held yet, or no longer, selects the reset
   // value C(-1), which is what blocks before fit 0 use.
-  logic [COEF_W-1:0] match_theta;
+  logic [COEF_W-1:0] match_bias;
   logic [COEF_W-1:0] match_kappa;
   logic [COEF_W-1:0] match_gain;
 
   always_comb begin
-    match_theta = '0;
+    match_bias  = 16'd32;
     match_kappa = '0;
     match_gain  = '0;
     for (int entry = HISTORY - 1; entry >= 0; entry--) begin
       if (history_index[entry] == select_index) begin
-        match_theta = history_theta[entry];
+        match_bias  = history_bias[entry];
         match_kappa = history_kappa[entry];
         match_gain  = history_gain[entry];
       end
     end
     if (coef_index == select_index) begin
-      match_theta = coef_theta;
+      match_bias  = live_bias;
       match_kappa = coef_kappa;
       match_gain  = coef_gain;
     end
@@ -93,7 +97,6 @@ module tcpr_coef_select
   // Selected fit
   // ---------------------------------------------------------------------------
 
-  // theta is held with half a step of m added, for the rounding of m.
   logic select_enable;
   logic select_clock;
 
@@ -112,7 +115,7 @@ module tcpr_coef_select
       kappa      <= '0;
       gain       <= '0;
     end else begin
-      theta_bias <= match_theta + 16'd32;
+      theta_bias <= match_bias;
       kappa      <= match_kappa;
       gain       <= match_gain;
     end

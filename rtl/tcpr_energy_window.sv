@@ -32,17 +32,18 @@ module tcpr_energy_window
   // Beat delay line
   // ---------------------------------------------------------------------------
 
-  // Stages 0 to 9 are square, sum, power, two beats of look-ahead, pre-add,
-  // products, partial sums, total and energy. The look-ahead is two beats for
-  // every WINDOW_TAPS up to 17, so the latency does not depend on it.
-  localparam int DEPTH        = 10;
+  // Stages 0 to 11 are square, sum, power, two beats of look-ahead, pre-add,
+  // half products, products, three adder levels and energy. The look-ahead
+  // and the tree of 8 leaves hold every WINDOW_TAPS up to 15, so the latency
+  // does not depend on it.
+  localparam int DEPTH        = 12;
   localparam int SCALE_STAGE  = 0;
   localparam int WEIGHT_STAGE = 4;
   localparam int SPAN         = 2;
   localparam int HISTORY      = 2 * SPAN + 1;
   localparam int CENTRE       = SPAN * LANES;
   localparam int TERMS        = WINDOW_HALF + 1;
-  localparam int SPLIT        = (TERMS + 1) / 2;
+  localparam int LEAVES       = 8;
 
   logic [DEPTH-1:0]                    live_pipe;
   logic [DEPTH-1:0]                    valid_pipe;
@@ -183,49 +184,56 @@ module tcpr_energy_window
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_window
     logic [TERMS-1:0][POWER_W:0]            pair_sum;
-    logic [TERMS-1:0][POWER_W+WEIGHT_W:0]   product;
-    logic [16:0]                            lower_sum;
-    logic [16:0]                            upper_sum;
-    logic [16:0]                            lower_next;
-    logic [16:0]                            upper_next;
-    logic [17:0]                            total;
+    logic [TERMS-1:0][10:0]                 upper_product;
+    logic [TERMS-1:0][10:0]                 lower_product;
+    logic [TERMS-1:0][13:0]                 product;
+    logic [LEAVES-1:0][13:0]                leaf_value;
+    logic [LEAVES/2-1:0][14:0]              level_1;
+    logic [LEAVES/4-1:0][15:0]              level_2;
+    logic [16:0]                            total;
     logic [ENERGY_W-1:0]                    energy;
 
-    // Symmetric pre-add
+    // Symmetric pre-add, then weight products from two 3 x 8 halves
     always_ff @(posedge clk) begin
       pair_sum[0] <= {1'b0, window_power[CENTRE+lane]};
-      for (int tap = 1; tap < TERMS; tap++)
+    end
+
+    for (genvar tap = 1; tap < TERMS; tap++) begin : g_pair
+      always_ff @(posedge clk) begin
         pair_sum[tap] <= {1'b0, window_power[CENTRE+lane+tap]} + {1'b0, window_power[CENTRE+lane-tap]};
+      end
     end
 
-    // Weight products
+    for (genvar tap = 0; tap < LEAVES; tap++) begin : g_product
+      if (tap < TERMS) begin : g_used
+        always_ff @(posedge clk) begin
+          upper_product[tap] <= weight_copy[tap][5:3] * pair_sum[tap];
+          lower_product[tap] <= weight_copy[tap][2:0] * pair_sum[tap];
+          product[tap]       <= {upper_product[tap], 3'b0} + {3'b0, lower_product[tap]};
+        end
+
+        assign leaf_value[tap] = product[tap];
+      end else begin : g_unused
+        assign leaf_value[tap] = '0;
+      end
+    end
+
+    // Adder tree of fixed depth
     always_ff @(posedge clk) begin
-      for (int tap = 0; tap < TERMS; tap++)
-        product[tap] <= weight_copy[tap] * pair_sum[tap];
+      for (int leaf = 0; leaf < LEAVES / 2; leaf++)
+        level_1[leaf] <= {1'b0, leaf_value[2*leaf]} + {1'b0, leaf_value[2*leaf+1]};
+      for (int leaf = 0; leaf < LEAVES / 4; leaf++)
+        level_2[leaf] <= {1'b0, level_1[2*leaf]} + {1'b0, level_1[2*leaf+1]};
+      total <= {1'b0, level_2[0]} + {1'b0, level_2[1]};
     end
 
-    // Two partial sums, then the rounded total
-    always_comb begin
-      lower_next = '0;
-      upper_next = '0;
-      for (int tap = 0; tap < SPLIT; tap++)
-        lower_next = lower_next + 17'(product[tap]);
-      for (int tap = SPLIT; tap < TERMS; tap++)
-        upper_next = upper_next + 17'(product[tap]);
-    end
-
+    // Round half up by 6 bits and narrow to 7 bits. Values up to 126 cannot
+    // overflow when the rounding increment is added.
     always_ff @(posedge clk) begin
-      lower_sum <= lower_next;
-      upper_sum <= upper_next;
-      total     <= {1'b0, lower_sum} + {1'b0, upper_sum} + 18'd32;
-    end
-
-    // Narrow to 7 bits
-    always_ff @(posedge clk) begin
-      if (total[17:6] > 12'd127)
+      if (total[16:6] >= 11'd127)
         energy <= 7'd127;
       else
-        energy <= total[12:6];
+        energy <= total[12:6] + 7'(total[5]);
     end
 
     assign window_energy[ENERGY_W*lane +: ENERGY_W] = energy;

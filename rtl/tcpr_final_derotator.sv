@@ -46,14 +46,15 @@ module tcpr_final_derotator
   // Delays
   // ---------------------------------------------------------------------------
 
-  // Beat n is on the window stream in cycle n + 12 and on the slicer stream
-  // in cycle n + 23, and fin_energy brings its energy in cycle n + 195. Its
-  // symbol is written in cycle n + 13 and read in cycle n + 197, so that the
+  // Beat n is on the window stream in cycle n + 14 and on the slicer stream
+  // in cycle n + 28, and fin_energy brings its energy in cycle n + 200. Its
+  // symbol is written in cycle n + 15 and read in cycle n + 202, so that the
   // samples reach the derotator's multipliers with no further delay. The
-  // outputs of beat n are in the output registers in cycle n + 203.
-  localparam int SLICER_LAG    = 11;
+  // outputs of beat n are in the output registers in cycle n + 210.
+  // SLICER_LAG must match the depth of tcpr_slicer.
+  localparam int SLICER_LAG    = 14;
   localparam int ARRIVAL_LAG   = SLICER_LAG + FIN_LAG;
-  localparam int ROTATE_DEPTH  = 6;
+  localparam int ROTATE_DEPTH  = 8;
   localparam int DEPTH         = ROTATE_DEPTH + 1;
   localparam logic [COEF_W-1:0] FIRST_FIT = 16'd15;
 
@@ -254,12 +255,34 @@ module tcpr_final_derotator
   // Output registers
   // ---------------------------------------------------------------------------
 
-  logic output_live;
-  logic gain_enable;
-  logic gain_clock;
+  // The derotator is deeper than a block, so the gain is taken from the
+  // selected fit halfway down and held there until its block leaves.
+  localparam int GAIN_STAGE = ROTATE_DEPTH / 2;
+
+  logic                 output_live;
+  logic                 hold_enable;
+  logic                 hold_clock;
+  logic [COEF_W-1:0]    held_gain;
+  logic                 gain_enable;
+  logic                 gain_clock;
 
   assign output_live = live_pipe[DEPTH-1];
+  assign hold_enable = (live_pipe[GAIN_STAGE] & start_pipe[GAIN_STAGE]) | ~core_rst_n;
   assign gain_enable = (output_live & start_pipe[DEPTH-1]) | ~core_rst_n;
+
+  tcpr_clock_gate u_hold_gate (
+    .clk     (clk),
+    .enable  (hold_enable),
+    .scan_en (scan_en),
+    .gclk    (hold_clock)
+  );
+
+  always_ff @(posedge hold_clock) begin
+    if (!core_rst_n)
+      held_gain <= '0;
+    else
+      held_gain <= gain;
+  end
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
@@ -286,7 +309,7 @@ module tcpr_final_derotator
     if (!core_rst_n)
       out_gain <= '0;
     else
-      out_gain <= gain;
+      out_gain <= held_gain;
   end
 
 endmodule

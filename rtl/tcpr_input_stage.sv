@@ -44,7 +44,11 @@ module tcpr_input_stage
   // Cycle and block counters
   // ---------------------------------------------------------------------------
 
-  logic [2:0] cycle_phase;
+  // in_block moves once every 8 cycles, so its increment is formed in two
+  // 12-bit halves over the two cycles before it is needed.
+  logic [2:0]   cycle_phase;
+  logic [12:0]  block_low;
+  logic [11:0]  block_high;
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
@@ -55,8 +59,13 @@ module tcpr_input_stage
       cycle_phase <= cycle_phase + 3'd1;
       in_blk_next <= (cycle_phase == 3'd6);
       if (cycle_phase == 3'd7)
-        in_block <= in_block + 24'd1;
+        in_block <= {block_high, block_low[11:0]};
     end
+  end
+
+  always_ff @(posedge clk) begin
+    block_low  <= {1'b0, in_block[11:0]} + 13'd1;
+    block_high <= in_block[23:12] + 12'(block_low[12]);
   end
 
   // ---------------------------------------------------------------------------

@@ -37,13 +37,13 @@ module tcpr_slicer
   // Beat delay line
   // ---------------------------------------------------------------------------
 
-  // Stages 0 to 9 are input, two phase stages, lookup, multiply, add,
-  // narrowing, decision, detector products and detector sum. The stream
-  // registers follow as stage 10.
-  localparam int DEPTH          = 10;
+  // Stage 0 is the input register and stages 1 to 8 are the derotator.
+  // Decision, detector sign, detector gain and detector product follow as
+  // stages 9 to 12, and the stream registers after them.
+  localparam int DEPTH          = 13;
   localparam int SAMPLE_STAGE   = 3;
-  localparam int ROTATED_STAGE  = 6;
-  localparam int TABLE_STAGE    = 8;
+  localparam int ROTATED_STAGE  = 8;
+  localparam int TABLE_STAGE    = 11;
   localparam logic [COEF_W-1:0] FIRST_FIT = -16'sd8;
 
   logic [DEPTH-1:0]                         live_pipe;
@@ -158,53 +158,73 @@ module tcpr_slicer
 
     assign pilot_rotated = pilot_pipe[ROTATED_STAGE][lane];
 
-    // Decisions
+    // Decisions, scaled samples, error vector and magnitudes
     logic                     outer_i;
     logic                     outer_q;
-    logic signed [2:0]        decision_i;
-    logic signed [2:0]        decision_q;
-
-    assign outer_i    = pilot_rotated | (rotated_i[7] ^ rotated_i[6]);
-    assign outer_q    = pilot_rotated | (rotated_q[7] ^ rotated_q[6]);
-    assign decision_i = rotated_i[7] ? (outer_i ? -3'sd3 : -3'sd1) : (outer_i ? 3'sd3 : 3'sd1);
-    assign decision_q = rotated_q[7] ? (outer_q ? -3'sd3 : -3'sd1) : (outer_q ? 3'sd3 : 3'sd1);
-
-    // Detector, error vector and magnitude
-    logic signed [10:0]       detector_next;
-    logic signed [8:0]        error_i_next;
-    logic signed [8:0]        error_q_next;
-    logic signed [10:0]       detector;
+    logic signed [8:0]        offset_i;
+    logic signed [8:0]        offset_q;
+    logic                     sign_i;
+    logic                     sign_q;
     logic [1:0]               outer_count;
+    logic signed [9:0]        scaled_q;
+    logic signed [9:0]        scaled_i;
     logic signed [8:0]        error_i;
     logic signed [8:0]        error_q;
     logic [8:0]               magnitude_i;
     logic [8:0]               magnitude_q;
     logic [PHASE_W-1:0]       phase_decision;
 
-    assign detector_next = rotated_q * decision_i - rotated_i * decision_q;
-    assign error_i_next  = rotated_i - 9'sd32 * decision_i;
-    assign error_q_next  = rotated_q - 9'sd32 * decision_q;
+    assign outer_i  = pilot_rotated | (rotated_i[7] ^ rotated_i[6]);
+    assign outer_q  = pilot_rotated | (rotated_q[7] ^ rotated_q[6]);
+    assign offset_i = rotated_i[7] ? (outer_i ? -9'sd96 : -9'sd32) : (outer_i ? 9'sd96 : 9'sd32);
+    assign offset_q = rotated_q[7] ? (outer_q ? -9'sd96 : -9'sd32) : (outer_q ? 9'sd96 : 9'sd32);
 
     always_ff @(posedge clk) begin
-      detector       <= detector_next;
+      sign_i         <= rotated_i[7];
+      sign_q         <= rotated_q[7];
       outer_count    <= {1'b0, outer_i} + {1'b0, outer_q};
-      error_i        <= error_i_next;
-      error_q        <= error_q_next;
+      scaled_q       <= outer_i ? 10'sd3 * rotated_q : 10'(rotated_q);
+      scaled_i       <= outer_q ? 10'sd3 * rotated_i : 10'(rotated_i);
+      error_i        <= rotated_i - offset_i;
+      error_q        <= rotated_q - offset_q;
       magnitude_i    <= rotated_i[7] ? 9'd0 - {rotated_i[7], rotated_i} : {1'b0, rotated_i};
       magnitude_q    <= rotated_q[7] ? 9'd0 - {rotated_q[7], rotated_q} : {1'b0, rotated_q};
       phase_decision <= phase_rotated;
     end
 
-    // Detector gain, split at bit 7
+    // Detector up to its sign, z = sign_i ? -combined : combined, since the
+    // sign of each decision is the sign of its own axis
+    logic signed [10:0]       combined;
+    logic                     negate;
+    logic [1:0]               outer_combined;
+    logic [7:0]               error_size_i;
+    logic [7:0]               error_size_q;
+    logic [8:0]               magnitude_sum;
+    logic [PHASE_W-1:0]       phase_combined;
+
+    always_ff @(posedge clk) begin
+      combined       <= (sign_i == sign_q) ? scaled_q - scaled_i : scaled_q + scaled_i;
+      negate         <= sign_i;
+      outer_combined <= outer_count;
+      error_size_i   <= error_i[8] ? 8'(-error_i) : error_i[7:0];
+      error_size_q   <= error_q[8] ? 8'(-error_q) : error_q[7:0];
+      magnitude_sum  <= magnitude_i + magnitude_q;
+      phase_combined <= phase_decision;
+    end
+
+    // Detector gain, split at bit 7, and the amplitude terms 5s, 48s and s + 1
     logic [13:0]              detector_gain;
     logic signed [17:0]       gain_high;
     logic signed [17:0]       gain_low;
+    logic                     negate_gain;
     logic [8:0]               error_sum;
-    logic [8:0]               magnitude_sum;
-    logic [PHASE_W-1:0]       phase_product;
+    logic [10:0]              amplitude_5;
+    logic [13:0]              amplitude_48;
+    logic [8:0]               amplitude_next;
+    logic [PHASE_W-1:0]       phase_gain;
 
     always_comb begin
-      case (outer_count)
+      case (outer_combined)
         2'd0:    detector_gain = DETECTOR_GAIN_2;
         2'd1:    detector_gain = DETECTOR_GAIN_10;
         default: detector_gain = DETECTOR_GAIN_18;
@@ -212,37 +232,49 @@ module tcpr_slicer
     end
 
     always_ff @(posedge clk) begin
-      gain_high     <= detector * $signed({1'b0, detector_gain[13:7]});
-      gain_low      <= detector * $signed({1'b0, detector_gain[6:0]});
-      error_sum     <= (error_i[8] ? 9'd0 - error_i : error_i) + (error_q[8] ? 9'd0 - error_q : error_q);
-      magnitude_sum <= magnitude_i + magnitude_q;
-      phase_product <= phase_decision;
+      gain_high      <= combined * $signed({1'b0, detector_gain[13:7]});
+      gain_low       <= combined * $signed({1'b0, detector_gain[6:0]});
+      negate_gain    <= negate;
+      error_sum      <= {1'b0, error_size_i} + {1'b0, error_size_q};
+      amplitude_5    <= {2'b0, magnitude_sum} + {magnitude_sum, 2'b0};
+      amplitude_48   <= {1'b0, magnitude_sum, 4'b0} + {magnitude_sum, 5'b0};
+      amplitude_next <= magnitude_sum + 9'd1;
+      phase_gain     <= phase_combined;
     end
 
-    // Detector sum, error index and amplitude
-    logic signed [21:0]       scaled;
+    // Detector product, error index and 53s
+    logic signed [21:0]       product;
+    logic                     negate_product;
     logic [4:0]               error_index;
-    logic [15:0]              amplitude;
-    logic [PHASE_W-1:0]       phase_scaled;
-    logic [8:0]               error_rounded;
+    logic [13:0]              amplitude_53;
+    logic [8:0]               amplitude_round;
+    logic [PHASE_W-1:0]       phase_product;
+    logic [7:0]               error_rounded;
 
-    assign error_rounded = (error_sum + 9'd1) >> 1;
+    // Rounding half up by 1 bit is the shifted value plus the bit shifted out
+    assign error_rounded = error_sum[8:1] + 8'(error_sum[0]);
 
-    // abs(z * G) is at most 669,568 over all derotated values, so r never
-    // reaches the clamp at -512 or 511 and none is built. The amplitude sum
-    // (abs(I') + abs(Q')) * 181 + 128 is at most 46,464 and needs no clamp.
     always_ff @(posedge clk) begin
-      scaled       <= $signed({gain_high, 7'b0}) + gain_low + 22'sd2048;
-      error_index  <= (error_rounded > 9'd31) ? 5'd31 : error_rounded[4:0];
-      amplitude    <= magnitude_sum * 8'd181 + 16'd128;
-      phase_scaled <= phase_product;
+      product         <= $signed({gain_high, 7'b0}) + gain_low;
+      negate_product  <= negate_gain;
+      error_index     <= (error_rounded > 8'd31) ? 5'd31 : error_rounded[4:0];
+      amplitude_53    <= {3'b0, amplitude_5} + amplitude_48;
+      amplitude_round <= amplitude_next;
+      phase_product   <= phase_gain;
     end
 
-    // Residual phase, weight and stream registers
+    // Residual phase, weight and stream registers.
+    // abs(z * G) is at most 669,568 over all derotated values, so r never
+    // reaches the clamp at -512 or 511 and none is built. For a negative z
+    // the sum takes the complement of the product's upper bits, and the
+    // round-half-up carry follows from the complement's lower bits.
     logic [PHASE_W-1:0]       residual;
+    logic                     residual_carry;
     logic [SOFT_W-1:0]        weight;
+    logic [15:0]              amplitude;
 
-    assign residual = scaled[21:12];
+    assign residual       = negate_product ? ~product[21:12] : product[21:12];
+    assign residual_carry = negate_product ? (~product[11] | (product[11:0] == 12'h800)) : product[11];
 
     always_comb begin
       if (!valid_pipe[DEPTH-1])
@@ -253,8 +285,12 @@ module tcpr_slicer
         weight = table_copy[error_index];
     end
 
+    // 53s + 128 * (s + 1) is 181s + 128, at most 46,464, so the amplitude
+    // needs no clamp.
+    assign amplitude = {2'b0, amplitude_53} + {amplitude_round, 7'b0};
+
     always_ff @(posedge clk) begin
-      sl_phase[PHASE_W*lane +: PHASE_W] <= phase_scaled + residual;
+      sl_phase[PHASE_W*lane +: PHASE_W] <= phase_product + residual + 10'(residual_carry);
       sl_weight[SOFT_W*lane +: SOFT_W]  <= weight;
       sl_amp[AMP_W*lane +: AMP_W]       <= amplitude[15:8];
     end
