@@ -198,7 +198,7 @@ module tcpr_regfile
   logic       queued;
   logic       start_apply;
   logic       start_fetch;
-  logic [1:0] reset_age;
+  logic [2:0] reset_age;
   logic       applied_clear;
 
   assign start_apply = apb_rst_n & ~cfg_busy & (apply_write | queued);
@@ -217,16 +217,18 @@ module tcpr_regfile
 
   // The request falls on the first edge of an APB reset, but the core can
   // still take the applied copy for a few core cycles after that. The copy
-  // is therefore cleared only on the fourth edge of the reset.
+  // is therefore cleared only on the fourth edge of the reset. The age
+  // shifts in ones rather than counting, so that it is known after three
+  // edges from any start value, including an unknown one at power-up.
   always_ff @(posedge pclk) begin
     if (apb_rst_n) begin
-      reset_age <= 2'd0;
-    end else if (reset_age != 2'd3) begin
-      reset_age <= reset_age + 2'd1;
+      reset_age <= '0;
+    end else begin
+      reset_age <= {reset_age[1:0], 1'b1};
     end
   end
 
-  assign applied_clear = ~apb_rst_n & (reset_age == 2'd3);
+  assign applied_clear = ~apb_rst_n & reset_age[2];
 
   logic applied_enable;
   logic applied_clock;
