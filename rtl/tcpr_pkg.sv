@@ -5,7 +5,7 @@
 package tcpr_pkg;
 
   // Energy window size
-  localparam int WINDOW_TAPS = 9;
+  localparam int WINDOW_TAPS = 5;
   localparam int WINDOW_HALF = (WINDOW_TAPS - 1) / 2;
 
   // Beat and block
