@@ -1,0 +1,163 @@
+# ==============================================================================
+# global_place.tcl: global placement and scan chains by location
+# ==============================================================================
+
+source $::env(PROJECT_DIR)/flow/load.tcl
+load_stage
+read_constraints
+
+set block [ord::get_db_block]
+set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
+
+# ------------------------------------------------------------------------------
+# Routing model
+# ------------------------------------------------------------------------------
+
+# Clock wires are estimated on M5, whose resistance is well below the
+# platform's default for clocks.
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_routing_layers -clock  M4-$::env(MAX_ROUTING_LAYER)
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
+set_wire_rc -clock -layer M5
+
+# ------------------------------------------------------------------------------
+# Global placement
+# ------------------------------------------------------------------------------
+
+global_placement \
+    -density $::env(PLACE_DENSITY) \
+    -timing_driven \
+    -routability_driven
+
+# Timing-driven placement keeps the buffers that it inserts, so they are put
+# on the supplies here.
+global_connect
+
+# ------------------------------------------------------------------------------
+# Scan chains
+# ------------------------------------------------------------------------------
+
+# The clock port behind a register's clock pin, through buffers and clock
+# gates
+proc clock_root {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    while {$net ne "NULL"} {
+        foreach bterm [$net getBTerms] {
+            return [$bterm getName]
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            break
+        }
+        set master [[$driver getMaster] getName]
+        if {[string match ICG* $master]} {
+            set net [[$driver findITerm CLK] getNet]
+        } elseif {[string match BUF* $master]} {
+            set net [[$driver findITerm A] getNet]
+        } else {
+            break
+        }
+    }
+    error "no clock port found behind [$inst getName]"
+}
+
+set core_flops {}
+set apb_flops  {}
+foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} {
+        continue
+    }
+    switch [clock_root $inst] {
+        clk     { lappend core_flops $inst }
+        pclk    { lappend apb_flops $inst }
+        default { error "[$inst getName] is clocked from neither clk nor pclk" }
+    }
+}
+
+# Registers in the order of a snake over bands of the die, west to east in
+# one band and back in the next
+proc snake_order {insts band} {
+    global dbu
+    set keyed {}
+    foreach inst $insts {
+        lassign [$inst getLocation] x y
+        set row [expr {int($y / ($band * $dbu))}]
+        set key [expr {$row % 2 ? -$x : $x}]
+        lappend keyed [list $row $key $inst]
+    }
+    set ordered {}
+    foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+        lappend ordered [lindex $item 2]
+    }
+    return $ordered
+}
+
+# A chain must not end on a synchronizer's first stage, whose output would
+# then leave the block.
+proc is_first_stage {inst} {
+    string match *sync.first* [$inst getName]
+}
+
+proc port_net {name} {
+    set block [ord::get_db_block]
+    set bterm [$block findBTerm $name]
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block $name]
+        $bterm connect $net
+    }
+    return $net
+}
+
+# The scan output is tied low by synthesis. The tie is removed and the port
+# moved onto the last register's output.
+proc stitch {chain flops} {
+    set block [ord::get_db_block]
+    if {[llength $flops] > 1 && [is_first_stage [lindex $flops end]]} {
+        set flops [concat [lrange $flops 0 end-2] [lindex $flops end] [lindex $flops end-1]]
+    }
+    set previous [port_net "scan_in\[$chain\]"]
+    foreach inst $flops {
+        [$inst findITerm SI] connect $previous
+        set previous [[$inst findITerm QN] getNet]
+        if {$previous eq "NULL"} {
+            set previous [odb::dbNet_create $block "scan_net_[$inst getId]"]
+            [$inst findITerm QN] connect $previous
+        }
+    }
+    set out [$block findBTerm "scan_out\[$chain\]"]
+    set old [$out getNet]
+    if {$old ne "NULL"} {
+        foreach iterm [$old getITerms] {
+            if {[string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+                odb::dbInst_destroy [$iterm getInst]
+            }
+        }
+        $out disconnect
+        if {![llength [$old getITerms]] && ![llength [$old getBTerms]]} {
+            odb::dbNet_destroy $old
+        }
+    }
+    $out connect $previous
+}
+
+# Chains 0 to 14 share the core registers within one of each other, in
+# consecutive stretches of the snake. Chain 15 holds the APB registers.
+set ordered [snake_order $core_flops 10.0]
+set total   [llength $ordered]
+set start   0
+for {set chain 0} {$chain < 15} {incr chain} {
+    set end [expr {(($chain + 1) * $total) / 15}]
+    stitch $chain [lrange $ordered $start [expr {$end - 1}]]
+    puts [format "  chain %2d  core_clk  %5d registers" $chain [expr {$end - $start}]]
+    set start $end
+}
+stitch 15 [snake_order $apb_flops 10.0]
+puts [format "  chain 15  apb_clk   %5d registers" [llength $apb_flops]]
+
+save_stage

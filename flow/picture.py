@@ -1,0 +1,123 @@
+# ==============================================================================
+# picture.py: placement picture with registers coloured by unit
+# ==============================================================================
+
+# klayout -zz -r flow/picture.py -rd source=DEF -rd image=PNG [-rd width=900]
+#
+# Registers keep their unit's instance name through flat synthesis, so they
+# are coloured by unit. Other cells are grey, macros dark, and the M7
+# reserve is hatched.
+
+import os
+import re
+
+import pya
+
+platform_dir = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
+lef_files = [
+    "lef/asap7sc7p5t_28_L_1x_220121a.lef",
+    "lef/asap7sc7p5t_28_R_1x_220121a.lef",
+    "lef/asap7sc7p5t_28_SL_1x_220121a.lef",
+    "lef/fakeregfile_128x64.lef",
+]
+
+unit_colours = [
+    ("u_input_stage", 0x1f77b4),
+    ("u_energy_window", 0x17becf),
+    ("u_slicer", 0x2ca02c),
+    ("u_pilot_grid", 0x98df8a),
+    ("u_terms", 0xff7f0e),
+    ("u_window_sums", 0xd62728),
+    ("u_solver", 0x9467bd),
+    ("u_final_derotator", 0x8c564b),
+    ("u_regfile", 0xe377c2),
+    ("u_cfg_cross", 0xbcbd22),
+    ("u_status_cross", 0xbcbd22),
+]
+
+# ------------------------------------------------------------------------------
+# Cell sizes and placements
+# ------------------------------------------------------------------------------
+
+sizes = {}
+for name in lef_files:
+    text = open(os.path.join(platform_dir, name)).read()
+    for macro, macro_width, macro_height in re.findall(r"MACRO\s+(\S+).*?SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", text, re.S):
+        sizes[macro] = (float(macro_width), float(macro_height))
+
+text = open(source).read()
+units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+die = [float(value) / units for value in re.search(
+    r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text).groups()]
+components = text[text.index("\nCOMPONENTS"):text.index("END COMPONENTS")]
+placement = re.compile(r"^\s*- (\S+) (\S+)\s.*?\+ (?:PLACED|FIXED|FIRM) \( (-?\d+) (-?\d+) \) (\S+)", re.M)
+
+layout = pya.Layout()
+layout.dbu = 0.001
+top = layout.create_cell("placement")
+layers = {}
+
+
+def layer_for(group):
+    if group not in layers:
+        layers[group] = layout.layer(len(layers) + 1, 0, group)
+    return layers[group]
+
+
+for name, master, x, y, orient in placement.findall(components):
+    if master not in sizes or master.startswith("TAPCELL"):
+        continue
+    cell_width, cell_height = sizes[master]
+    if orient in ("E", "W", "FE", "FW"):
+        cell_width, cell_height = cell_height, cell_width
+    x, y = float(x) / units, float(y) / units
+    name = name.replace("\\", "")
+    if master.startswith("fakeregfile"):
+        group = "macro"
+    elif master.startswith(("SDFH", "DFF")):
+        group = next((unit for unit, _ in unit_colours if name.startswith(unit + ".")), "other registers")
+    else:
+        group = "logic"
+    top.shapes(layer_for(group)).insert(pya.DBox(x, y, x + cell_width, y + cell_height))
+
+# M7 reserve from the routing blockages
+blockages = text[text.index("\nBLOCKAGES"):text.index("END BLOCKAGES")] if "\nBLOCKAGES" in text else ""
+for block in re.findall(r"- LAYER M7.*?;", blockages, re.S):
+    for x1, y1, x2, y2 in re.findall(r"RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", block):
+        top.shapes(layer_for("reserve")).insert(pya.DBox(
+            float(x1) / units, float(y1) / units, float(x2) / units, float(y2) / units))
+top.shapes(layer_for("outline")).insert(pya.DBox(*die))
+
+# ------------------------------------------------------------------------------
+# Picture
+# ------------------------------------------------------------------------------
+
+drawing = image + ".oas"
+layout.write(drawing)
+view = pya.LayoutView()
+view.load_layout(drawing, True)
+view.max_hier()
+os.remove(drawing)
+view.set_config("background-color", "#ffffff")
+view.set_config("grid-visible", "false")
+view.set_config("text-visible", "false")
+
+colours = dict(unit_colours)
+colours.update({"logic": 0xc8c8c8, "other registers": 0x7f7f7f, "macro": 0x404040,
+                "reserve": 0xff0000, "outline": 0x000000})
+view.clear_layers()
+for group in ["outline", "logic", "other registers"] + [unit for unit, _ in unit_colours] + ["macro", "reserve"]:
+    if group not in layers:
+        continue
+    props = pya.LayerPropertiesNode()
+    props.source = f"{layout.get_info(layers[group]).layer}/0"
+    props.fill_color = colours[group]
+    props.frame_color = colours[group]
+    props.dither_pattern = 0 if group not in ("outline", "reserve") else (1 if group == "outline" else 9)
+    props.width = 0
+    view.insert_layer(view.end_layers(), props)
+
+view.zoom_box(pya.DBox(*die).enlarged(1.0))
+width = int(globals().get("width") or 900)
+height = int(width * (die[3] - die[1] + 2.0) / (die[2] - die[0] + 2.0))
+view.save_image(image, width, height)

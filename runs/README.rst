@@ -1,0 +1,52 @@
+.. ============================================================================
+.. README.rst: Tramore-CPR implementation runs
+.. ============================================================================
+
+====================
+Implementation runs
+====================
+
+1 Runs
+======
+
+Each run of the flow that decided something is listed in the following
+table, oldest first. Setup is at the slow corner (SS, 0.63 V, 100 C) and
+hold at the fast corner (FF), with ideal clocks before the tree. Overflow
+is the global router's.
+
+.. table::
+
+   ================  ==============  ========  ========  ========  ========  =====  ===========  ====================
+   Run               Stage reached   WNS       TNS       Hold WNS  Overflow  DRC    Area (um2)   Record
+   ================  ==============  ========  ========  ========  ========  =====  ===========  ====================
+   placeholder grid  grid, failed    --        --        --        --        --     --           grid_rails.rst
+   placeholder grid  grid            --        --        --        --        --     --           grid_rails.rst
+   taps sweep        synthesis       --        --        --        --        --     13,950 and   window_taps.rst
+                                                                                    up
+   early netlist     global place    -1,562    -9,076    -9.8      --        --     16,272       placed_supplies.rst
+   full, 9 taps      global place    --        --        --        --        --     16,672       flow_constraints.rst
+   full, 5 taps      detail place    +1.8      0         +10.0     --        --     15,313       placed_timing.rst
+   full, 9 taps      detail place    +0.4      0         +10.1     --        --     15,773       placed_timing.rst
+   ================  ==============  ========  ========  ========  ========  =====  ===========  ====================
+
+WNS and TNS are in ps, and a dash marks a figure that the run did not
+reach. No run has reached global routing or DRC yet. The early netlist's
+figures are before detailed placement and repair, with the reset bound that
+was later corrected (flow_constraints.rst). The early signoff checks of the
+last run are in early_signoff.rst. Area
+is the placer's cell area for global placement, and cells and taps
+without the macros after detailed placement.
+
+The floorplan check was shown failing once on a copy of a placed database
+with one macro turned and one reserve stripe removed:
+
+.. code-block:: text
+
+   FAIL  pair sym orientations R0 R0 (pins west, then east)
+   FAIL  pair sym back to back
+   FAIL  channel 8.36 um in front of u_sym_ram1.u_mem
+   FAIL  129 rows within the macro keep-out of 1.08 um
+   FAIL  M7 reserve 1150 of 3551 tracks (32.4%, least 33.3%), 23 full-height stripes
+   check_floorplan: 5 checks failed
+
+Figures that rest on the register file's typical-only Liberty are estimates.

@@ -1,0 +1,108 @@
+# ------------------------------------------------------------------------------
+# tramore_cpr.toml: sign-off configuration of the implementation
+# ------------------------------------------------------------------------------
+
+include = "signoff/tramore_cpr.limits.toml"
+design  = "design.json"
+
+[files]
+synth = "build/flow/synth/results/asap7/tramore_cpr/base/1_2_yosys.v"
+odb   = "build/flow/final.odb"
+gds   = "build/flow/final.gds"
+
+# ------------------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+
+# ------------------------------------------------------------------------------
+# Register file macro
+# ------------------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["macros/fakeregfile_128x64.sv"]
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flip-flops are swapped in and stitched by the placement scripts, after synthesis"
+
+# ------------------------------------------------------------------------------
+# Resets
+# ------------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+modes  = ["func"]
+reason = "core reset, asserted asynchronously and released by u_core_reset_sync"
+
+[[crossing]]
+scheme = "reset"
+from   = ["presetn"]
+modes  = ["func"]
+reason = "APB reset, asserted asynchronously and released by u_apb_reset_sync"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "presetn"]
+modes  = ["shift"]
+reason = "test_mode bypasses both reset synchronizers, and both resets are held inactive while the chains shift"
+
+# ------------------------------------------------------------------------------
+# Configuration, pclk to core
+# ------------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_cfg_cross.request"]
+reason = "four-phase request of a configuration load, into u_cfg_cross.u_request_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_cfg_cross.acknowledge", "u_cfg_cross.want"]
+reason = "acknowledge of a load and the core's request for a copy, into u_ack_sync and u_want_sync"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regfile.applied_scale", "u_regfile.applied_spacing", "u_regfile.applied_weights", "u_regfile.applied_table"]
+reason = "applied copy, frozen during a transfer and loaded by the core only after the synchronized request"
+
+# ------------------------------------------------------------------------------
+# Status, core to pclk
+# ------------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_status_cross.request", "u_status_cross.acknowledge"]
+reason = "four-phase handshake of a status transfer, into u_status_cross.u_request_sync and u_ack_sync"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_status_cross.status_theta", "u_status_cross.status_kappa", "u_status_cross.status_gain",
+          "u_status_cross.status_index", "u_status_cross.status_slips", "u_status_cross.status_load_block",
+          "u_status_cross.status_load_count"]
+reason = "status snapshot, held until acknowledged and taken by the register file after the synchronized request"
+
+# ------------------------------------------------------------------------------
+# Power
+# ------------------------------------------------------------------------------
+
+# Each register file adds 4 mW to what its Liberty gives, so the drop
+# analysis is conservative.
+[power]
+mode                        = "func"
+macro_mw.fakeregfile_128x64 = 4.0
