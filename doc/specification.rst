@@ -126,7 +126,22 @@ has arrived. Each p is formed with the ENERGY_SCALE in force for its own beat,
 and E(k) with the weights in force for the beat of symbol k.
 
 WINDOW_TAPS is set in ``tcpr_pkg`` to an odd value from 5 to 13. It changes
-the area and nothing else.
+the area and nothing else. The first synthesis at the slow corner gave the
+cell counts in the following table, and WINDOW_TAPS is 5, the value that
+comes nearest the planned 50,000 cells.
+
+===========  ========
+WINDOW_TAPS  Cells
+===========  ========
+5            104,965
+7            105,993
+9            108,050
+13           110,217
+===========  ========
+
+The window is about a ninth of the logic, so no accepted value brings the
+block near the planned count. The eight derotators, the eight lane term
+units and the solver's multiplier and divider hold most of it.
 
 3.3 Provisional derotator
 -------------------------
@@ -417,36 +432,39 @@ exceed 300 cycles.
 7 Latency
 =========
 
-The latency from the input port to the output port is the same for every
-beat and must not exceed 300 core cycles. Until the RTL gives its own
-figures, the first budget stands, as listed in the following table.
+The latency from the input port to the output port is LATENCY = 209 core
+cycles for every beat, against a limit of 300. The stages of the RTL are
+listed in the following table, in cycles from the beat on the input port.
 
-==============================================  ===============
-Stage                                           Budget (cycles)
-==============================================  ===============
-Input stage and energy window                   8
-Provisional derotator and slicer                11
-Products, net change and add to the sums        7
-Half window (newest symbol to window centre)    128
-Wait for the block's snapshot                   4
-Solver                                          32
-Final derotator and output register             8
-Total                                           198
-==============================================  ===============
+==============================================  ===========  ==========
+Stage                                           Cycles       Budget
+==============================================  ===========  ==========
+Input stage and energy window                   14           8
+Provisional derotator and slicer                14           11
+Products, net change and add to the sums        9            7
+Final energy read behind the slicer stream      172
+Final derotator and output register             9            8
+Total                                           209          198
+==============================================  ===========  ==========
 
-The schedule of section 5.5 ties the stages together in two places. The
-provisional derotator must hold fit b - 8 when beat 8b reaches it. The last
-beat of block b - 8 passes the derotator 57 cycles ahead of beat 8b, and its
-fit is written 18 + 32 = 50 cycles later, where 18 is the budget from the
-derotator to the add into the sums. About 7 cycles can therefore be added to
-the slicer and the sums before C(b - 8) comes too late. The final derotator
-needs fit b + 15, whose snapshot follows beat 8b by 127 beats, so with the
-budget's depths the latency must be at least about 26 + 127 + 32 + 8 = 193
-cycles. The budget's total of 198 is the more generous figure.
+The slicer stream leaves the slicer 28 cycles after the beat was on the
+input port, and E(k) and the pilot flag of that beat return from the
+energy pair 172 cycles later. The symbol delay D, from the symbol write
+after the energy window to the final derotator's read, is 187 cycles. The
+ring of 256 words limits it to 255.
 
-The symbol delay D, from the symbol write after the energy window to the
-final derotator's read, is 198 - 8 - 8 = 182 cycles in the budget. The ring
-of 256 words limits it to 255.
+The schedule of section 5.5 ties the stages together in two places. Fit j
+is written 32 cycles after snapshot j, and snapshot j follows the add of
+beat 8j + 7 into the sums by one cycle. The provisional derotator uses the
+coefficients 13 cycles before the slicer stream, so it must find C(b - 8)
+in its history when beat 8b arrives. The coefficient selectors keep the
+live fit and three older ones, which gives a window of 28 to 50 cycles
+after beat 8j left the slicer in which C(j) must appear. With 9 cycles from
+the stream to the sums the solver writes it 9 + 7 + 1 + 32 = 49 cycles
+after, so one more cycle between the slicer and the sums would break the
+schedule. The final derotator needs C(b + 15), which is written 170 cycles
+after beat 8b left the slicer, two cycles before the beat's final energy
+arrives.
 
 8 Memories
 ==========
@@ -905,7 +923,9 @@ Run              Traffic and checks
                  often, then a full window of invalid beats and more traffic,
                  which shows any residue left in the sums
 ``wrap``         Frequency offset that wraps the offset history within the run
-``singular``     kappa fitted on 16QAM, then a window of constant energy
+``singular``     kappa fitted on 16QAM, then a window of constant energy,
+                 an empty window, and near-singular windows that saturate
+                 kappa at both ends
 ``fullscale``    Full-scale symbols, pilots at s = 63, E near 127, amplitudes
                  near 180, with frame drift
 ``pilots``       Pilot phase offset after reset and injected off-grid

@@ -1,0 +1,146 @@
+# ==============================================================================
+# Makefile: Tramore-CPR implementation flow
+# ==============================================================================
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+
+FLOW_HOME    ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+include flow/config.mk
+
+export FLOW_HOME PROJECT_DIR
+export FLOW_SDC    = constraints/flow.sdc
+export PLATFORM_RC = $(PLATFORM_DIR)/setRC.tcl
+
+FLOW_DIR  ?= build/flow
+SYNTH_DIR ?= $(FLOW_DIR)/synth
+SYNTH_OUT  = $(SYNTH_DIR)/results/asap7/$(DESIGN_NICKNAME)/base/1_2_yosys.v
+NETLIST   ?= $(SYNTH_OUT)
+OPENROAD   = openroad -threads $(THREADS) -exit -no_init
+SDC_FILES  = $(sort $(wildcard constraints/*.sdc))
+
+.PHONY: all synth floorplan macros pins taps scan grid global_place place ci-flow check-floorplan early clean-flow FORCE
+
+all: place
+
+# ------------------------------------------------------------------------------
+# Content hashes
+# ------------------------------------------------------------------------------
+
+# A stage reruns only when the content of one of its inputs changes. Each
+# hash file is rewritten only when its value changes, so make sees a new date
+# on it exactly then.
+$(FLOW_DIR)/hash/%: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+FORCE:
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+
+# DONT_USE_CELLS goes on the command line, because the platform overwrites it.
+# A netlist given as NETLIST on the command line is taken as it is.
+synth: $(SYNTH_OUT)
+
+$(FLOW_DIR)/hash/synth: $(VERILOG_FILES) flow/config.mk
+
+$(SYNTH_OUT): $(FLOW_DIR)/hash/synth
+	@mkdir -p $(FLOW_DIR)/logs
+	$(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk WORK_HOME=$(SYNTH_DIR) \
+	    DONT_USE_CELLS="$(SYNTH_DONT_USE)" NUM_CORES=$(THREADS) RTL_DIR=$(RTL_DIR) \
+	    do-yosys-canonicalize do-yosys 2>&1 | tee $(FLOW_DIR)/logs/1_synth.log
+	grep -E "^ +[0-9]+ +[0-9.E+]+ +cells$$" $(SYNTH_DIR)/reports/asap7/$(DESIGN_NICKNAME)/base/synth_stat.txt
+
+# ------------------------------------------------------------------------------
+# Stages
+# ------------------------------------------------------------------------------
+
+# Every stage reads the database of the one before, runs its own script and
+# saves a database of its own.
+define stage
+$(FLOW_DIR)/hash/$(1): $(2) flow/$(3).tcl flow/load.tcl flow/config.mk $(4)
+
+$(FLOW_DIR)/$(1).odb: $(FLOW_DIR)/hash/$(1)
+	@mkdir -p $(FLOW_DIR)/logs
+	INPUT=$(2) OUTPUT=$$@ $(OPENROAD) flow/$(3).tcl 2>&1 | tee $(FLOW_DIR)/logs/$(1).log
+endef
+
+$(eval $(call stage,2_floorplan,$(NETLIST),floorplan))
+$(eval $(call stage,3_macros,$(FLOW_DIR)/2_floorplan.odb,macros))
+$(eval $(call stage,4_pins,$(FLOW_DIR)/3_macros.odb,pins))
+$(eval $(call stage,5_taps,$(FLOW_DIR)/4_pins.odb,taps))
+$(eval $(call stage,6_scan,$(FLOW_DIR)/5_taps.odb,scan))
+$(eval $(call stage,7_grid,$(FLOW_DIR)/6_scan.odb,grid))
+$(eval $(call stage,8_global_place,$(FLOW_DIR)/7_grid.odb,global_place,$(SDC_FILES)))
+$(eval $(call stage,9_place,$(FLOW_DIR)/8_global_place.odb,detail_place,$(SDC_FILES)))
+
+floorplan:    $(FLOW_DIR)/2_floorplan.odb
+macros:       $(FLOW_DIR)/3_macros.odb
+pins:         $(FLOW_DIR)/4_pins.odb
+taps:         $(FLOW_DIR)/5_taps.odb
+scan:         $(FLOW_DIR)/6_scan.odb
+grid:         $(FLOW_DIR)/7_grid.odb
+global_place: $(FLOW_DIR)/8_global_place.odb
+place:        $(FLOW_DIR)/9_place.odb
+
+# ------------------------------------------------------------------------------
+# CI
+# ------------------------------------------------------------------------------
+
+# The flow through global placement, then the design checks for each mode
+# and the floorplan check on that database. OpenSTA passes no clock edge
+# through an ICG whose SE is held at 1, so in shift mode every gated register
+# reads as unconstrained. That mode is checked here for empty matches only,
+# and signoff's early run checks its endpoints.
+ci-flow: $(FLOW_DIR)/8_global_place.odb
+	for sdc in $(FLOW_SDC) constraints/func.sdc; do \
+	    CHECK_SDC=$$sdc CHECK_ENDPOINTS=1 INPUT=$< $(OPENROAD) flow/ci_checks.tcl 2>&1 \
+	        | tee $(FLOW_DIR)/logs/ci_checks_$$(basename $$sdc .sdc).log || exit 1; \
+	done
+	CHECK_SDC=constraints/shift.sdc CHECK_ENDPOINTS=0 INPUT=$< $(OPENROAD) flow/ci_checks.tcl 2>&1 \
+	    | tee $(FLOW_DIR)/logs/ci_checks_shift.log
+	INPUT=$< $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(FLOW_DIR)/logs/check_floorplan.log
+
+check-floorplan: $(FLOW_DIR)/8_global_place.odb
+	INPUT=$< $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(FLOW_DIR)/logs/check_floorplan.log
+
+# Signoff's early checks on the placed database
+early: $(FLOW_DIR)/9_place.odb
+	signoff run signoff/tramore_cpr.toml --early $< --out build/signoff/early
+
+clean-flow:
+	rm -rf $(FLOW_DIR)/*.odb $(FLOW_DIR)/hash $(FLOW_DIR)/logs
+
+# ------------------------------------------------------------------------------
+# Continuous integration
+# ------------------------------------------------------------------------------
+
+# The function checks and the physical flow run side by side, so the
+# mutation run overlaps synthesis and placement.
+.PHONY: ci ci-function ci-physical model-test fourstate
+
+ci:
+	$(MAKE) -j2 ci-function ci-physical
+	@echo "ci: all steps passed"
+
+ci-function: model-test fourstate
+	signoff run signoff/tramore_cpr.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/function
+
+ci-physical: ci-flow
+	$(MAKE) early
+
+model-test:
+	python3 -m pytest -q -p no:cacheprovider model
+
+fourstate:
+	bash tests/fourstate/run.sh rtl build/fourstate
+
+# ------------------------------------------------------------------------------
+# Clock tree, routing and finishing
+# ------------------------------------------------------------------------------
+
+-include flow/back_end.mk

@@ -1,0 +1,84 @@
+# Tramore-CPR
+
+Tramore-CPR is one slice of the carrier phase recovery of a coherent modem
+DSP. It takes four symbols per core cycle at 1.0625 GHz, fits a laser phase
+and a nonlinear coefficient times the weighted energy of each symbol's
+neighbours by soft-weighted least squares over the last 1,024 symbols, and
+delivers the derotated symbols and a pilot-based gain estimate to the
+demapper at a fixed latency. It is one flat ASAP7 block with six 128x64
+two-port register files, controlled over APB3.
+
+![Placed design](runs/placed_timing.png)
+
+The picture is the detailed-placed design of the run in
+`runs/placed_timing.rst`: the three register-file pairs along the north
+edge, the cells coloured by unit, and the reserved M7 tracks hatched.
+
+## Status
+
+The RTL is complete at full size and passes its testbench bit-exactly
+against the reference model. The flow reaches detailed placement, where
+timing is met at the slow corner with ideal clocks. Clock tree, routing,
+GDS and a full sign-off run have not been done, so the design is **not
+signed off**. Open items are listed in `signoff/pending`.
+
+The figures below come from commit f438ac5's RTL with WINDOW_TAPS = 5
+(the run records name their exact sources).
+
+| Target | Specification | Measured | Run | State |
+|---|---|---|---|---|
+| Throughput | 4 symbols a cycle | 4.0 | bench, workload | met |
+| Latency | fixed, at most 300 cycles | 209, fixed in every run | bench, all runs | met |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV | 941 ps | WNS +1.8 ps, TNS 0 (placed, ideal clocks) | `runs/placed_timing.rst` | open until routed |
+| Hold at FF | 0 ps | WNS +10.0 ps (placed, ideal clocks) | `runs/placed_timing.rst` | open until routed |
+| APB clock | 5 ns | met at placement | `runs/placed_timing.rst` | open until routed |
+| Scan shift | 10 ns, 16 chains | 15 x 971 on clk, 601 on pclk, stitched | `runs/placed_timing.rst` | open (no flush simulation) |
+| Vt mix | SLVT at most 32% | 10.2% at placement | `runs/placed_timing.rst` | open until routed |
+| Outline | 1.6:1, 53% at placement | 228.5 x 142.8 um die, 53.3% | `runs/placed_timing.rst` | met at placement |
+| Cells | about 50,000 (estimate) | 104,965 at WINDOW_TAPS = 5 | `runs/window_taps.rst` | twice the estimate |
+| M7 | two-thirds, a full-height third reserved | reserve 33.6% built, no report yet | `runs/placed_timing.rst` | open |
+| Static IR drop | 3% per rail | not run | | open |
+| Coverage, mutants | 90%, sign-off bars | pass | `signoff --only coverage,mutants` | met |
+| Four-state reset simulation | no unknown control output | pass | `tests/fourstate` | met |
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | SystemVerilog RTL, one module per file, top `tramore_cpr` |
+| `macros/` | model of the `fakeregfile_128x64` macro with its LEF pins |
+| `model/` | bit-exact Python reference model and its unit tests |
+| `tb/` | top-level testbench (Verilator) |
+| `tests/cases/` | generated inputs and expected outputs, with `generate.py` |
+| `tests/fourstate/` | four-state reset simulation (Icarus) |
+| `constraints/` | SDC for the `func` and `shift` modes |
+| `flow/` | synthesis settings and the project's Tcl stages |
+| `scripts/` | floorplan and scan check, sine table generator |
+| `signoff/` | sign-off configuration, locked limits, pending list |
+| `doc/` | specification, interface, design review |
+| `runs/` | run table, run records and pictures |
+
+## Tools
+
+The project needs the `signoff` command, which is the project's sign-off;
+only its SIGNOFF PASS signs the design off. It also needs
+OpenROAD-flow-scripts with the ASAP7 platform (`$FLOW_HOME`), OpenROAD,
+Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout and Python 3
+with pytest.
+
+## Commands
+
+The test command, which CI runs through `.ci/run`:
+
+    make ci
+
+It runs the model's unit tests, the four-state reset simulation,
+`signoff run signoff/tramore_cpr.toml --only lock,design,bench,coverage,mutants`,
+the flow through global placement with its checks (unconstrained endpoints,
+unmatched constraints, macro legality, supply connections, floorplan and
+scan targets), detailed placement, and `signoff run --early` on the placed
+database. It takes about 40 minutes with 6 threads.
+
+Other targets: `make synth`, `make place` (each stage saves a database in
+`build/flow` and reruns only when its inputs' content changes), and
+`python3 tests/cases/generate.py` to rebuild the test cases from the model.
