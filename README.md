@@ -41,6 +41,35 @@ The figures below come from commit f438ac5's RTL with WINDOW_TAPS = 5
 | Coverage, mutants | 90%, sign-off bars | pass | `signoff --only coverage,mutants` | met |
 | Four-state reset simulation | no unknown control output | pass | `tests/fourstate` | met |
 
+## Known weaknesses
+
+- The block synthesizes to about 105,000 cells, twice the planned 50,000,
+  at every window length. The eight derotators, the eight lane term units
+  and the solver's multiplier and divider hold most of the logic
+  (`runs/window_taps.rst`). The outline was derived again from the netlist.
+- The four-state reset simulation does not catch a clock-gate enable that
+  lacks the reset: Icarus takes the gated clock's first change from 0 to
+  unknown as an edge, so the register is reset anyway. Gate-level runs from
+  random starts in sign-off are meant to cover that case and have not run.
+- Three mutants survive (a write enable of the error and symbol pairs
+  stuck at 1, and the energy window's valid pipeline without its reset).
+  Each was argued, by reading the RTL, to change no output for any input,
+  because the extra writes are overwritten before any read and the stale
+  valid bits travel with a cleared live flag. No proof was run.
+- The fullscale run keeps S4 below 10% of 2^31, so the 32-bit range bound
+  of design review R9 is checked by the model's unit test and not near its
+  limit in the RTL.
+- The fitted kappa of the workload run is held to 15% of its true value,
+  because the 8-bit input quantizes the phase of inner 16QAM points and
+  biases the fit.
+- Branches not reached by the bench: an unaligned APB access, one branch
+  of the pilot grid's lock, and the test-mode side of the reset
+  synchronizer.
+- The sign-off crossings check has not run. The synchronizers' first stages
+  sit inside scan chains (never at a chain's end).
+- The placed database carries the M7 reserve as obstructions. An abstract
+  LEF for chip integration must be written with those tracks free.
+
 ## Layout of the repository
 
 | Folder | Contents |
