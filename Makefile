@@ -43,6 +43,7 @@ FORCE:
 # ------------------------------------------------------------------------------
 
 # DONT_USE_CELLS goes on the command line, because the platform overwrites it.
+# The two synthesis steps must run in order, so -j1 holds even under make ci.
 # A netlist given as NETLIST on the command line is taken as it is.
 synth: $(SYNTH_OUT)
 
@@ -50,7 +51,7 @@ $(FLOW_DIR)/hash/synth: $(VERILOG_FILES) flow/config.mk
 
 $(SYNTH_OUT): $(FLOW_DIR)/hash/synth
 	@mkdir -p $(FLOW_DIR)/logs
-	$(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk WORK_HOME=$(SYNTH_DIR) \
+	$(MAKE) -j1 -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk WORK_HOME=$(SYNTH_DIR) \
 	    DONT_USE_CELLS="$(SYNTH_DONT_USE)" NUM_CORES=$(THREADS) RTL_DIR=$(RTL_DIR) \
 	    do-yosys-canonicalize do-yosys 2>&1 | tee $(FLOW_DIR)/logs/1_synth.log
 	grep -E "^ +[0-9]+ +[0-9.E+]+ +cells$$" $(SYNTH_DIR)/reports/asap7/$(DESIGN_NICKNAME)/base/synth_stat.txt
