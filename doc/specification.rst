@@ -854,14 +854,12 @@ Signals are routed on M1 to M7, and M8 and M9 carry power only. The chip's
 routes cross the block north to south on a third of the M7 tracks. They need
 the same tracks free over the full height, because they cannot change track
 over the block, where M6 is the block's own and M8 is power. A fixed third
-of the M7 tracks is therefore reserved from edge to edge. Counting from the
-first M7 track at the west edge of the core, tracks 0 to 3 of every 12 are
-reserved (4 tracks of 64 nm pitch in every 0.768 um). Their period is far
-smaller than a region of the report, so every region holds one third of
-reserved tracks within one track. The 8 free tracks between bands leave room
-for multi-cut via stacks. The reserved tracks are covered by routing
-blockages from the south edge to the north edge, and no power shape is
-placed on them.
+of the M7 tracks is therefore reserved from edge to edge. The die is divided
+into periods of 9.6 um from its west edge, the pitch of the M9 straps, and
+the first 50 of the 150 M7 tracks of each period are reserved. The reserved
+tracks are covered by routing obstructions from the south edge to the north
+edge from the grid stage on, and every power via stack is placed off them.
+The reserve built this way holds 33.6% of the M7 tracks.
 
 A per-region share of two-thirds alone does not keep any track free.
 Three tracks and three regions stacked north to south show why. If the
@@ -869,16 +867,11 @@ north region uses tracks 1 and 2, the middle one tracks 2 and 3 and the
 south one tracks 1 and 3, every region is at two-thirds, yet no track is
 free from edge to edge.
 
-The global router sees the M7 tracks that the grid leaves, 1 - f of them,
-and the block's signals may use 2/3 - f of all tracks. Its M7 reduction is
-therefore
-
-   r = 1 - (2/3 - f) / (1 - f)
-
-which is 0.40 at f = 0.16, for example. The grid script measures f on its
-own shapes and sets r from it. The router must see the reserved third only
-once, through this reduction, so the routing blockages on the reserved tracks
-are added after global routing and before detailed routing.
+The global router sees the reserve directly, as obstructions, so its M7
+capacity is not reduced again. The grid's via stacks take a further share f
+of the M7 tracks (22.3% as built), which leaves 2/3 - f of all tracks to the
+block's signals. The plan's reduction r = 1 - (2/3 - f) / (1 - f) applies
+only to a router that does not see the reserve, and is not used.
 
 The routed database is checked by a per-region report of M7 track use. The
 core is divided into regions of 10 x 10 um from its south-west corner, the

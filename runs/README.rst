@@ -27,10 +27,14 @@ is the global router's.
    full, 9 taps      global place    --        --        --        --        --     16,672       flow_constraints.rst
    full, 5 taps      detail place    +1.8      0         +10.0     --        --     15,313       placed_timing.rst
    full, 9 taps      detail place    +0.4      0         +10.1     --        --     15,773       placed_timing.rst
+   full, 5 taps      tree, stopped   --        --        --        --        --     --           clock_tree.rst
+   full, 5 taps      clock tree      +0.1      0         +9.7      --        --     15,890       clock_tree.rst
+   full, 5 taps      global route    -14.4     -35.5     +9.9      0         --     15,964       global_route.rst
+   full, 5 taps      route, killed   --        --        --        0         71     --           detail_route.rst
    ================  ==============  ========  ========  ========  ========  =====  ===========  ====================
 
 WNS and TNS are in ps, and a dash marks a figure that the run did not
-reach. No run has reached global routing or DRC yet. The early netlist's
+reach. Detailed routing has not finished and no run has reached DRC. The early netlist's
 figures are before detailed placement and repair, with the reset bound that
 was later corrected (flow_constraints.rst). The early signoff checks of the
 last run are in early_signoff.rst. Area

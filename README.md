@@ -18,25 +18,28 @@ edge, the cells coloured by unit, and the reserved M7 tracks hatched.
 
 The RTL is complete at full size and passes its testbench bit-exactly
 against the reference model. The flow reaches detailed placement, where
-timing is met at the slow corner with ideal clocks. Clock tree, routing,
-GDS and a full sign-off run have not been done, so the design is **not
-signed off**. Open items are listed in `signoff/pending`.
+timing is met at the slow corner with ideal clocks, and a first clock tree
+and global route (no overflow, WNS -14.4 ps at the slow corner, hold +9.9
+ps at the fast corner). The first detailed route was stopped for lack of
+memory with 71 spacing faults left against the grid's M3 via landings, so
+there is no routed database, GDS or full sign-off run yet, and the design is
+**not signed off**. Open items are listed in `signoff/pending`.
 
-The figures below come from commit f438ac5's RTL with WINDOW_TAPS = 5
-(the run records name their exact sources).
+The figures below come from the RTL of commit da4159e (WINDOW_TAPS = 5);
+the run records name their exact sources.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
 | Throughput | 4 symbols a cycle | 4.0 | bench, workload | met |
 | Latency | fixed, at most 300 cycles | 209, fixed in every run | bench, all runs | met |
-| Core clock at SS, 0.63 V, 100 C, 5% OCV | 941 ps | WNS +1.8 ps, TNS 0 (placed, ideal clocks) | `runs/placed_timing.rst` | open until routed |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV | 941 ps | WNS +1.8 ps, TNS 0 (placed, ideal clocks); -14.4 ps, TNS -35.5 ps at global route | `runs/placed_timing.rst`, `runs/global_route.rst` | open |
 | Hold at FF | 0 ps | WNS +10.0 ps (placed, ideal clocks) | `runs/placed_timing.rst` | open until routed |
 | APB clock | 5 ns | met at placement | `runs/placed_timing.rst` | open until routed |
 | Scan shift | 10 ns, 16 chains | 15 x 971 on clk, 601 on pclk, stitched | `runs/placed_timing.rst` | open (no flush simulation) |
 | Vt mix | SLVT at most 32% | 10.2% at placement | `runs/placed_timing.rst` | open until routed |
 | Outline | 1.6:1, 53% at placement | 228.5 x 142.8 um die, 53.3% | `runs/placed_timing.rst` | met at placement |
 | Cells | about 50,000 (estimate) | 104,965 at WINDOW_TAPS = 5 | `runs/window_taps.rst` | twice the estimate |
-| M7 | two-thirds, a full-height third reserved | reserve 33.6% built, no report yet | `runs/placed_timing.rst` | open |
+| M7 | two-thirds, a full-height third reserved | reserve 33.6% built; report passes at global route, not run on a routed database | `runs/global_route.rst` | open |
 | Static IR drop | 3% per rail | not run | | open |
 | Coverage, mutants | 90%, sign-off bars | pass | `signoff --only coverage,mutants` | met |
 | Four-state reset simulation | no unknown control output | pass | `tests/fourstate` | met |
