@@ -727,12 +727,12 @@ Chains     Clock         Contents
 No chain mixes clocks, so no lockup latch is needed. The flip-flops of the
 two reset synchronizers are the only ones left out, because they have an
 asynchronous reset and no scan equivalent. The ``tcpr_sync`` flip-flops are
-scanned, but no chain ends on a synchronizer's first stage. Its output then
-drives only the second stage and one nearby scan input, never the route to a
-``scan_out`` pin. The plan's estimate of about 10,000 scan flip-flops, about
-650 of them in the APB domain, gives chains of about 620 and 650, so chain
-15 sets the shift time of about 6.5 us. The lengths are counted again on the
-scan-inserted netlist.
+scanned, and each first stage is followed in its chain by its own second
+stage, so its output drives nothing outside the synchronizer and no chain
+ends on it. The chains are stitched by location after global placement. The
+scan-inserted netlist has 15,176 scan flip-flops, 14,575 of them in the core
+domain, so chains 0 to 14 hold 971 or 972 and chain 15 holds 601. The core
+chains set the shift time of about 9.7 us at 10 ns.
 
 12 Floorplan
 ============
@@ -740,28 +740,31 @@ scan-inserted netlist.
 12.1 Outline
 ------------
 
-The core is a rectangle of 1.6 to 1 with its long side east to west. It is
-sized for 53% utilization at the start of placement, counting the cells of
-the scan-replaced netlist, the taps and the macros over the core area, and it
-is fixed at RTL freeze. The derivation from the plan's estimates is given in
-the following table.
+The die is a rectangle of 1.6 to 1 with its long side east to west, and the
+core sits 1.08 um inside it on every side. The core is sized for 53%
+utilization at the start of placement, counting the cells of the
+scan-replaced netlist, the taps and the macros. The outline was derived
+from the synthesized netlist at five window taps and is fixed from RTL
+freeze (section 15), as given in the following table.
 
 =========================================  ================
-Item                                       Area (um^2)
+Item                                       Value
 =========================================  ================
-Cells, first synthesis estimate            7,300
-Scan flip-flops, 0.073 um^2 more each      730
-Taps                                       100
-Macros, 6 x 8.36 x 33.6 um                 1,685
-Total                                      9,815
-Core at 53%, 9,815 / 0.53                  18,519
+Standard cells, 105,296                    13,988.6 um^2
+Scan replacement, 15,176 flip-flops        1,106.3 um^2
+Taps, 3,647                                106.3 um^2
+Macros, 6 x 8.36 x 33.6 um                 1,685.4 um^2
+Total at the start of placement            16,886.7 um^2
+Core, 521 rows                             226.368 x 140.670 um
+Die                                        228.528 x 142.830 um
+Utilization at the start of placement      53.03%
 =========================================  ================
 
-The width is sqrt(1.6 * 18,519) = 172.1 um and the height 172.1 / 1.6 =
-107.6 um, so the core is about 172 x 108 um, snapped to the placement grid
-(400 rows). The figure is derived again from the scan-replaced netlist at RTL
-freeze. The CI floorplan check then holds the placed design to 53% within
-one percentage point and to the 1.6 ratio within the placement grid.
+The plan's estimate of 172 x 108 um rested on about half as many cells, so
+it does not hold. The CI floorplan check holds the placed design to 53%
+within one percentage point and to the 1.6 ratio within the placement grid,
+and the layout checks of ``make signoff`` hold the final layout to the
+frozen die, core and rows.
 
 12.2 Macros
 -----------

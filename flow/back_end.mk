@@ -22,12 +22,14 @@ export CTS_CLUSTER_DIAMETER = 30
 # ------------------------------------------------------------------------------
 
 # The M7 reserve is an obstruction from the grid stage on, so M7 gets no
-# adjustment of its own beyond the grid's.
+# adjustment of its own beyond the grid's. Detailed routing stops before the
+# stubborn-tile passes, whose memory grew past 46 GB on the first route with
+# 71 faults left; what remains is repaired by ECO.
 export ROUTE_ADJUSTMENT_LOW    = 0.45
 export ROUTE_ADJUSTMENT_MID    = 0.25
 export ROUTE_ADJUSTMENT_HIGH   = 0.10
 export ROUTE_WNS_LIMIT         = -20
-export DETAIL_ROUTE_ITERATIONS = 64
+export DETAIL_ROUTE_ITERATIONS = 12
 
 # ------------------------------------------------------------------------------
 # Finishing
@@ -79,8 +81,48 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb $(STREAM_LYT)
 	mv $@.partial $@
 
 # ------------------------------------------------------------------------------
-# M7 track report
+# Project checks
 # ------------------------------------------------------------------------------
 
-m7-report: $(FLOW_DIR)/12_route.odb
+.PHONY: layout-checks scan-flush bad-inputs signoff
+
+layout-checks: $(FLOW_DIR)/final.odb
+	INPUT=$< STARTING=$(FLOW_DIR)/6_scan.odb $(OPENROAD) scripts/layout_checks.tcl 2>&1 \
+	    | tee $(FLOW_DIR)/logs/layout_checks.log
+
+m7-report: $(FLOW_DIR)/final.odb
 	INPUT=$< $(OPENROAD) scripts/m7_report.tcl 2>&1 | tee $(FLOW_DIR)/logs/m7_report.log
+
+scan-flush: $(FLOW_DIR)/final.odb
+	bash tests/scan_flush/run.sh $(FLOW_DIR)/final.v build/scan_flush 2>&1 | tee $(FLOW_DIR)/logs/scan_flush.log
+
+# Each project check must fail on a faulty copy of its input.
+BAD_DIR = build/bad
+
+bad-inputs: $(FLOW_DIR)/final.odb
+	@mkdir -p $(BAD_DIR)
+	INPUT=$< OUTPUT=$(BAD_DIR)/bad.odb $(OPENROAD) scripts/bad_layout.tcl 2>&1 | tee $(BAD_DIR)/bad_layout.log
+	! INPUT=$(BAD_DIR)/bad.odb STARTING=$(FLOW_DIR)/6_scan.odb $(OPENROAD) scripts/layout_checks.tcl 2>&1 \
+	    | tee $(BAD_DIR)/layout_checks.log
+	! INPUT=$(BAD_DIR)/bad.odb $(OPENROAD) scripts/m7_report.tcl 2>&1 | tee $(BAD_DIR)/m7_report.log
+	! bash tests/scan_flush/run.sh --break $(FLOW_DIR)/final.v $(BAD_DIR)/scan_flush 2>&1 \
+	    | tee $(BAD_DIR)/scan_flush.log
+	@echo "bad-inputs: every project check failed on its faulty input"
+
+# ------------------------------------------------------------------------------
+# Sign-off
+# ------------------------------------------------------------------------------
+
+# The flow is built to GDS first. Then the command and every project check
+# run to their verdicts, each whatever the others gave.
+SIGNOFF_JOBS ?= 8
+
+signoff:
+	$(MAKE) final
+	status=0; \
+	signoff run signoff/tramore_cpr.toml -j $(SIGNOFF_JOBS) --record 2>&1 | tee $(FLOW_DIR)/logs/signoff.log \
+	    || status=1; \
+	for check in layout-checks m7-report scan-flush fourstate bad-inputs; do \
+	    $(MAKE) $$check || { echo "make signoff: $$check failed"; status=1; }; \
+	done; \
+	exit $$status

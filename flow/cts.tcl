@@ -51,9 +51,10 @@ clock_tree_synthesis \
 # ------------------------------------------------------------------------------
 
 # Each macro gets one buffer of its own for both clock pins, driven from the
-# net that feeds the nearest leaf buffer of its clock. It then sits as many
-# buffers below the root as the registers do, and the leaves keep their
-# load (the two pins take 50 fF).
+# net one level above the nearest leaf buffer of its clock. The buffer then
+# stands in for a leaf buffer, and the leaves keep their load (the two pins
+# take 50 fF). Fed from the leaf's own input net, the first tree clocked
+# the register files 55 ps after the registers.
 proc pin_centre {iterm} {
     set box [$iterm getBBox]
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -108,6 +109,10 @@ foreach inst $macros {
         }
     }
     set feed [[$best findITerm A] getNet]
+    set parent [$feed getFirstOutput]
+    if {$parent ne "NULL" && [string match BUF* [[[$parent getInst] getMaster] getName]]} {
+        set feed [[[$parent getInst] findITerm A] getNet]
+    }
 
     # The buffer stands just outside the pin edge, and detailed placement
     # moves it onto a free site.

@@ -27,6 +27,17 @@ check_placement -verbose
 write_def $flow_dir/final.def
 save_stage
 
+# The netlist for the scan flush leaves out cells without logic.
+set physical {}
+foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+        if {[regexp {^(FILLER|TAPCELL|DECAP)} [$master getName]]} {
+            lappend physical [$master getName]
+        }
+    }
+}
+write_verilog -remove_cells $physical $flow_dir/final.v
+
 # ------------------------------------------------------------------------------
 # Extracted timing
 # ------------------------------------------------------------------------------

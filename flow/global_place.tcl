@@ -97,10 +97,35 @@ proc snake_order {insts band} {
     return $ordered
 }
 
-# A chain must not end on a synchronizer's first stage, whose output would
-# then leave the block.
+# A synchronizer's first stage may drive nothing but its second stage, so
+# the second stage follows it in the chain and no chain ends between them.
 proc is_first_stage {inst} {
     string match *sync.first* [$inst getName]
+}
+
+proc pair_synchronizers {ordered} {
+    set block [ord::get_db_block]
+    set seconds {}
+    foreach inst $ordered {
+        if {[is_first_stage $inst]} {
+            set second [$block findInst [string map {.first .q} [$inst getName]]]
+            if {$second eq "NULL" || [lsearch -exact $ordered $second] < 0} {
+                error "no second stage in the chain for [$inst getName]"
+            }
+            dict set seconds $inst $second
+        }
+    }
+    set paired {}
+    foreach inst $ordered {
+        if {[lsearch -exact [dict values $seconds] $inst] >= 0} {
+            continue
+        }
+        lappend paired $inst
+        if {[dict exists $seconds $inst]} {
+            lappend paired [dict get $seconds $inst]
+        }
+    }
+    return $paired
 }
 
 proc port_net {name} {
@@ -118,8 +143,8 @@ proc port_net {name} {
 # moved onto the last register's output.
 proc stitch {chain flops} {
     set block [ord::get_db_block]
-    if {[llength $flops] > 1 && [is_first_stage [lindex $flops end]]} {
-        set flops [concat [lrange $flops 0 end-2] [lindex $flops end] [lindex $flops end-1]]
+    if {[is_first_stage [lindex $flops end]]} {
+        error "chain $chain ends on the synchronizer stage [[lindex $flops end] getName]"
     }
     set previous [port_net "scan_in\[$chain\]"]
     foreach inst $flops {
@@ -148,16 +173,23 @@ proc stitch {chain flops} {
 
 # Chains 0 to 14 share the core registers within one of each other, in
 # consecutive stretches of the snake. Chain 15 holds the APB registers.
-set ordered [snake_order $core_flops 10.0]
+set ordered [pair_synchronizers [snake_order $core_flops 10.0]]
 set total   [llength $ordered]
 set start   0
 for {set chain 0} {$chain < 15} {incr chain} {
     set end [expr {(($chain + 1) * $total) / 15}]
+
+    # A pair cut by the chain's end moves one place back, ahead of the
+    # register before it.
+    if {$end < $total && [is_first_stage [lindex $ordered $end-1]]} {
+        set ordered [lreplace $ordered $end-2 $end \
+                         [lindex $ordered $end-1] [lindex $ordered $end] [lindex $ordered $end-2]]
+    }
     stitch $chain [lrange $ordered $start [expr {$end - 1}]]
     puts [format "  chain %2d  core_clk  %5d registers" $chain [expr {$end - $start}]]
     set start $end
 }
-stitch 15 [snake_order $apb_flops 10.0]
+stitch 15 [pair_synchronizers [snake_order $apb_flops 10.0]]
 puts [format "  chain 15  apb_clk   %5d registers" [llength $apb_flops]]
 
 save_stage

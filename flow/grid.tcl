@@ -65,9 +65,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Rails on M1 and M2 climb to the M9 straps in via stacks. The straps are
 # placed by period from the die's west edge, after the reserve, so no stack
-# lands on a reserved track. pdngen measures the offset to a strap's centre. M8 runs only over the macros: a horizontal M8
-# strap over the rows would cut every rail of the other net beneath it off
-# its stacks.
+# lands on a reserved track. pdngen measures the offset to a strap's centre.
+# M8 runs only over the macros: a horizontal M8 strap over the rows would cut
+# every rail of the other net beneath it off its stacks.
 set strap      $::env(STRAP_WIDTH)
 set core_lx    [um [$core xMin]]
 set spacing    [expr {$::env(STRAP_VSS_OFFSET) - $::env(STRAP_VDD_OFFSET) - $strap}]
@@ -80,7 +80,12 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M9 -width $strap -spacing $spacing -pitch $period \
     -offset $vdd_offset -starts_with POWER
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M9} -cut_pitch {0.078 0.078}
+
+# A stack as wide as the strap puts a 0.73 um M3 bar on every rail, and pins
+# on the M2 track next to a VSS rail then cannot be reached without an M3
+# spacing fault. Two columns of cuts keep the bar to 0.15 um. The V8 cuts
+# need the wider pitch.
+add_pdn_connect -grid core -layers {M2 M9} -cut_pitch {0.114 0.114} -max_columns 2
 
 # ------------------------------------------------------------------------------
 # Macro straps

@@ -43,8 +43,10 @@ proc span {names centre layers} {
 # clk enters at the middle of the south edge, under the window sums. pclk
 # enters beside the APB pins.
 set apb_centre [expr {0.32 * $die_w}]
+# place_pin centres the shape on the location, so it goes half its length
+# into the die.
 foreach {name x} [list clk [expr {0.5 * $die_w}] pclk [expr {$apb_centre + 22.0}]] {
-    place_pin -pin_name $name -layer M5 -location [list $x 0] -pin_size {0.024 0.4}
+    place_pin -pin_name $name -layer M5 -location [list $x 0.2] -pin_size {0.024 0.4}
 }
 
 # ------------------------------------------------------------------------------

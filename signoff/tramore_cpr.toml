@@ -5,6 +5,10 @@
 include = "signoff/tramore_cpr.limits.toml"
 design  = "design.json"
 
+# The block is twice the planned size, so every tool gets four times its
+# usual time.
+patience = 4
+
 [files]
 synth = "build/flow/synth/results/asap7/tramore_cpr/base/1_2_yosys.v"
 odb   = "build/flow/final.odb"
