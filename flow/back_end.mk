@@ -105,7 +105,7 @@ bad-inputs: $(FLOW_DIR)/final.odb
 	! INPUT=$(BAD_DIR)/bad.odb STARTING=$(FLOW_DIR)/6_scan.odb $(OPENROAD) scripts/layout_checks.tcl 2>&1 \
 	    | tee $(BAD_DIR)/layout_checks.log
 	! INPUT=$(BAD_DIR)/bad.odb $(OPENROAD) scripts/m7_report.tcl 2>&1 | tee $(BAD_DIR)/m7_report.log
-	! bash tests/scan_flush/run.sh --break $(FLOW_DIR)/final.v $(BAD_DIR)/scan_flush 2>&1 \
+	bash tests/scan_flush/break_check.sh $(FLOW_DIR)/final.v $(BAD_DIR)/scan_flush 2>&1 \
 	    | tee $(BAD_DIR)/scan_flush.log
 	@echo "bad-inputs: every project check failed on its faulty input"
 
