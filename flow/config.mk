@@ -103,6 +103,8 @@ export MACRO_M8_PITCH      = 4.8
 export MIN_ROUTING_LAYER  = M2
 export MAX_ROUTING_LAYER  = M7
 export PLACE_DENSITY      = 0.62
+# Sign-off's extraction read hold up to 8 ps worse than the flow's own on
+# the first routed design, so hold is repaired to 15 ps.
 export SETUP_SLACK_MARGIN = 0
-export HOLD_SLACK_MARGIN  = 10
+export HOLD_SLACK_MARGIN  = 15
 export THREADS            = 6

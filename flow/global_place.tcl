@@ -19,18 +19,28 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_routing_layers -clock  M4-$::env(MAX_ROUTING_LAYER)
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
 set_wire_rc -clock -layer M5
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*}
+
+# ------------------------------------------------------------------------------
+# Port buffers
+# ------------------------------------------------------------------------------
+
+# Clock ports are left to the tree. The scan outputs get theirs here too,
+# and the chains are joined to them after placement.
+buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_R
 
 # ------------------------------------------------------------------------------
 # Global placement
 # ------------------------------------------------------------------------------
 
+# The resizer's changes during placement are not kept. Kept, they removed
+# 5,707 buffers and broke the next-state logic of 160 registers, which the
+# equivalence check and the workload run on the final netlist found.
 global_placement \
     -density $::env(PLACE_DENSITY) \
     -timing_driven \
+    -keep_resize_below_overflow 0 \
     -routability_driven
-
-# Timing-driven placement keeps the buffers that it inserts, so they are put
-# on the supplies here.
 global_connect
 
 # ------------------------------------------------------------------------------
@@ -139,14 +149,36 @@ proc port_net {name} {
     return $net
 }
 
-# The scan output is tied low by synthesis. The tie is removed and the port
-# moved onto the last register's output.
+# Synthesis ties each scan output low behind the port's buffers. The tie is
+# removed and the first buffer driven from the last register, so the port
+# keeps its buffers. Moving the port itself would leave a buffer driving a
+# net of the port's name, which the written netlist then drives twice.
+proc remove_ties {net} {
+    foreach iterm [$net getITerms] {
+        if {[string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+            odb::dbInst_destroy [$iterm getInst]
+        }
+    }
+    if {![llength [$net getITerms]] && ![llength [$net getBTerms]]} {
+        odb::dbNet_destroy $net
+    }
+}
+
 proc stitch {chain flops} {
     set block [ord::get_db_block]
     if {[is_first_stage [lindex $flops end]]} {
         error "chain $chain ends on the synchronizer stage [[lindex $flops end] getName]"
     }
-    set previous [port_net "scan_in\[$chain\]"]
+    # The scan input had no load when the ports were buffered, so its
+    # buffer goes in here, at the first register.
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_R] scan_in_buffer_$chain]
+    lassign [[lindex $flops 0] getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect [port_net "scan_in\[$chain\]"]
+    set previous [odb::dbNet_create $block scan_in_buffered_$chain]
+    [$buffer findITerm Y] connect $previous
+
     foreach inst $flops {
         [$inst findITerm SI] connect $previous
         set previous [[$inst findITerm QN] getNet]
@@ -155,18 +187,29 @@ proc stitch {chain flops} {
             [$inst findITerm QN] connect $previous
         }
     }
+
     set out [$block findBTerm "scan_out\[$chain\]"]
-    set old [$out getNet]
-    if {$old ne "NULL"} {
-        foreach iterm [$old getITerms] {
-            if {[string match TIE* [[[$iterm getInst] getMaster] getName]]} {
-                odb::dbInst_destroy [$iterm getInst]
-            }
+    set port_net [$out getNet]
+    set input ""
+    while {$port_net ne "NULL"} {
+        set driver [$port_net getFirstOutput]
+        if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+            break
         }
+        set input [[$driver getInst] findITerm A]
+        set port_net [$input getNet]
+    }
+    if {$input ne ""} {
+        $input disconnect
+        if {$port_net ne "NULL"} {
+            remove_ties $port_net
+        }
+        $input connect $previous
+        return
+    }
+    if {$port_net ne "NULL"} {
         $out disconnect
-        if {![llength [$old getITerms]] && ![llength [$old getBTerms]]} {
-            odb::dbNet_destroy $old
-        }
+        remove_ties $port_net
     }
     $out connect $previous
 }
@@ -191,5 +234,6 @@ for {set chain 0} {$chain < 15} {incr chain} {
 }
 stitch 15 [pair_synchronizers [snake_order $apb_flops 10.0]]
 puts [format "  chain 15  apb_clk   %5d registers" [llength $apb_flops]]
+global_connect
 
 save_stage

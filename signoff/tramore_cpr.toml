@@ -45,6 +45,20 @@ stage  = "layout"
 reason = "scan flip-flops are swapped in and stitched by the placement scripts, after synthesis"
 
 # ------------------------------------------------------------------------------
+# Unread inputs
+# ------------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["apb_pwdata[8]", "apb_pwdata[9]", "apb_pwdata[10]", "apb_pwdata[11]",
+          "apb_pwdata[12]", "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]",
+          "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]",
+          "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]",
+          "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]",
+          "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "every writable field is at most 8 bits wide, and reserved bits ignore writes (interface, register map)"
+
+# ------------------------------------------------------------------------------
 # Resets
 # ------------------------------------------------------------------------------
 
@@ -59,12 +73,6 @@ scheme = "reset"
 from   = ["presetn"]
 modes  = ["func"]
 reason = "APB reset, asserted asynchronously and released by u_apb_reset_sync"
-
-[[crossing]]
-scheme = "other"
-from   = ["rst_n", "presetn"]
-modes  = ["shift"]
-reason = "test_mode bypasses both reset synchronizers, and both resets are held inactive while the chains shift"
 
 # ------------------------------------------------------------------------------
 # Configuration, pclk to core
