@@ -93,6 +93,8 @@ add_pdn_connect -grid core -layers {M2 M9} -cut_pitch {0.114 0.114} -max_columns
 
 # The macro's supply pins are M4 bars across its width. M5 straps over it join
 # them and climb to M8 straps across the macro, which meet the M9 straps.
+# Four rows of cuts keep the stacks' M6 pads under the 0.64 um that M6 allows
+# across its direction; a stack as tall as the M8 strap breaks M6.W.2.
 # The M5 straps go in the widest stretch of the macro that the reserve leaves
 # free, so their stacks stay off the reserved tracks too.
 set macro_strap   $::env(MACRO_STRAP_WIDTH)
@@ -139,7 +141,7 @@ foreach inst [$block getInsts] {
     add_pdn_stripe -grid $grid -layer M8 -width $strap -spacing [expr {$::env(MACRO_M8_PITCH) - $strap}] \
         -pitch [expr {2.0 * $::env(MACRO_M8_PITCH)}] -offset $::env(MACRO_M8_PITCH)
     add_pdn_connect -grid $grid -layers {M4 M5}
-    add_pdn_connect -grid $grid -layers {M5 M8} -cut_pitch {0.078 0.078}
+    add_pdn_connect -grid $grid -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 4
     add_pdn_connect -grid $grid -layers {M8 M9} -cut_pitch {0.114 0.114}
 }
 
