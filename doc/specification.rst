@@ -970,4 +970,23 @@ RTL freeze. It also runs the flow through global placement, which fails on
 an unconstrained endpoint, a constraint that matches nothing, an illegal
 macro or an unconnected supply, then ``signoff run --early`` on the placed
 database and the floorplan and scan settings check. ``make signoff`` runs the
-whole flow to GDS, the command and every check above.
+whole flow to GDS, the command with ``--record`` and every check above, each
+to its verdict whatever the others gave. It ends with ``make bad-inputs``,
+which requires each project check to fail on a faulty copy of its input: a
+final database with every RVT cell made SLVT, the die one site wider and a
+supply wire over the M7 reserve, and two copies of the final netlist with
+chain 5 cut, once tied low and once crossed into chain 6.
+
+15 RTL freeze
+=============
+
+The RTL is frozen at commit da4159e, the last change to ``rtl/`` and
+``macros/``, with WINDOW_TAPS = 5. The first full pass to GDS called for no
+RTL change: its timing misses were closed in the flow, and the scan and
+crossing rules of section 11 are met by the stitching. The outline of
+section 12.1 is fixed from the same commit.
+
+After the freeze, an RTL change needs a reason from a report, a review or a
+failing test. The reason is given in the commit message and in the run
+record that follows it, and the outline, the test cases and the coverage
+figures are derived again from the changed RTL.
