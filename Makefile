@@ -162,13 +162,15 @@ STREAM_CELLS  = $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220
 $(eval $(call stage,10_cts,$(FLOW_DIR)/9_place.odb,cts,$(SDC_FILES) flow/back_end.mk))
 $(eval $(call stage,11_global_route,$(FLOW_DIR)/10_cts.odb,global_route,$(SDC_FILES) flow/back_end.mk))
 $(eval $(call stage,12_route,$(FLOW_DIR)/11_global_route.odb,detail_route,$(SDC_FILES) flow/back_end.mk))
-$(eval $(call stage,final,$(FLOW_DIR)/12_route.odb,finish,$(SDC_FILES) flow/back_end.mk))
+$(eval $(call stage,13_eco,$(FLOW_DIR)/12_route.odb,eco,$(SDC_FILES) flow/back_end.mk flow/extract.tcl))
+$(eval $(call stage,final,$(FLOW_DIR)/13_eco.odb,finish,$(SDC_FILES) flow/back_end.mk))
 
-.PHONY: cts global_route route final m7-report
+.PHONY: cts global_route route eco final m7-report
 
 cts:          $(FLOW_DIR)/10_cts.odb
 global_route: $(FLOW_DIR)/11_global_route.odb
 route:        $(FLOW_DIR)/12_route.odb
+eco:          $(FLOW_DIR)/13_eco.odb
 final:        $(FLOW_DIR)/final.gds
 
 # ------------------------------------------------------------------------------
