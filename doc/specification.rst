@@ -981,10 +981,15 @@ chain 5 cut, once tied low and once crossed into chain 6.
 =============
 
 The RTL is frozen at commit da4159e, the last change to ``rtl/`` and
-``macros/``, with WINDOW_TAPS = 5. The first full pass to GDS called for no
-RTL change: its timing misses were closed in the flow, and the scan and
-crossing rules of section 11 are met by the stitching. The outline of
-section 12.1 is fixed from the same commit.
+``macros/``, with WINDOW_TAPS = 5. The first full passes to GDS called for
+no RTL change. Their misses (broken logic from placement, unbuffered ports,
+a hold miss, M6 width and slew faults) were all fixed in the flow, and the
+scan and crossing rules of section 11 are met by the stitching. The
+testbench covers 99.8% of the lines and 98.8% of the branches of this RTL,
+in the sign-off run of commit 7c74629. The project excludes nothing, and
+the command leaves out only 6 points in constant functions or in code
+that constants switch off. The outline of
+section 12.1 is fixed from the same commit as the RTL.
 
 After the freeze, an RTL change needs a reason from a report, a review or a
 failing test. The reason is given in the commit message and in the run

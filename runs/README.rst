@@ -31,10 +31,14 @@ is the global router's.
    full, 5 taps      clock tree      +0.1      0         +9.7      --        --     15,890       clock_tree.rst
    full, 5 taps      global route    -14.4     -35.5     +9.9      0         --     15,964       global_route.rst
    full, 5 taps      route, killed   --        --        --        0         71     --           detail_route.rst
+   first route       sign-off, FAIL  +16.8     0         -6.1      0         6      15,834       first_route.rst
+   clean checkout    sign-off, FAIL  +7.5      0         +3.3      0         0      16,179       full_signoff.rst
    ================  ==============  ========  ========  ========  ========  =====  ===========  ====================
 
 WNS and TNS are in ps, and a dash marks a figure that the run did not
-reach. Detailed routing has not finished and no run has reached DRC. The early netlist's
+reach. From the first route on, the figures are sign-off's: setup at SS,
+hold the worst of every corner, DRC the judged markers, and area the cell
+area. The early netlist's
 figures are before detailed placement and repair, with the reset bound that
 was later corrected (flow_constraints.rst). The early signoff checks of the
 last run are in early_signoff.rst. Area

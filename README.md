@@ -8,41 +8,51 @@ delivers the derotated symbols and a pilot-based gain estimate to the
 demapper at a fixed latency. It is one flat ASAP7 block with six 128x64
 two-port register files, controlled over APB3.
 
-![Placed design](runs/placed_timing.png)
+![Routed design](runs/full_signoff.png)
 
-The picture is the detailed-placed design of the run in
-`runs/placed_timing.rst`: the three register-file pairs along the north
-edge, the cells coloured by unit, and the reserved M7 tracks hatched.
+The picture is the final layout of the run in `runs/full_signoff.rst`,
+drawn from its DEF: the three register-file pairs along the north edge,
+registers coloured by unit, other cells and fill grey, and the reserved M7
+tracks hatched.
 
 ## Status
 
-The RTL is complete at full size and passes its testbench bit-exactly
-against the reference model. The flow reaches detailed placement, where
-timing is met at the slow corner with ideal clocks, and a first clock tree
-and global route (no overflow, WNS -14.4 ps at the slow corner, hold +9.9
-ps at the fast corner). The first detailed route was stopped for lack of
-memory with 71 spacing faults left against the grid's M3 via landings, so
-there is no routed database, GDS or full sign-off run yet, and the design is
-**not signed off**. Open items are listed in `signoff/pending`.
+The RTL is frozen at commit da4159e (WINDOW_TAPS = 5), as stated in the
+specification (section 15). The flow builds the design from a clean
+checkout to GDS, and `make signoff` runs the sign-off command in both
+modes at SS, TT and FF and the project's own checks.
 
-The figures below come from the RTL of commit da4159e (WINDOW_TAPS = 5);
-the run records name their exact sources.
+The first `make signoff` from a clean checkout (commit 7c74629) ended in
+SIGNOFF FAIL on one design check: three pins over the 320 ps slew limit
+at SS. Every other check passed its items, and eighteen failed only on
+stale pending rows. An ECO stage on the routed database now repairs slew
+on extracted parasitics, and the pending list is empty. The run of that
+fix is described in `runs/full_signoff.rst`. The design is **not signed
+off** until a `make signoff` gives SIGNOFF PASS.
+
+The figures below come from the sign-off run of commit 7c74629 unless the
+row names another run.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Throughput | 4 symbols a cycle | 4.0 | bench, workload | met |
-| Latency | fixed, at most 300 cycles | 209, fixed in every run | bench, all runs | met |
-| Core clock at SS, 0.63 V, 100 C, 5% OCV | 941 ps | WNS +1.8 ps, TNS 0 (placed, ideal clocks); -14.4 ps, TNS -35.5 ps at global route | `runs/placed_timing.rst`, `runs/global_route.rst` | open |
-| Hold at FF | 0 ps | WNS +10.0 ps (placed, ideal clocks) | `runs/placed_timing.rst` | open until routed |
-| APB clock | 5 ns | met at placement | `runs/placed_timing.rst` | open until routed |
-| Scan shift | 10 ns, 16 chains | 15 x 971 on clk, 601 on pclk, stitched | `runs/placed_timing.rst` | open (no flush simulation) |
-| Vt mix | SLVT at most 32% | 10.2% at placement | `runs/placed_timing.rst` | open until routed |
-| Outline | 1.6:1, 53% at placement | 228.5 x 142.8 um die, 53.3% | `runs/placed_timing.rst` | met at placement |
-| Cells | about 50,000 (estimate) | 104,965 at WINDOW_TAPS = 5 | `runs/window_taps.rst` | twice the estimate |
-| M7 | two-thirds, a full-height third reserved | reserve 33.6% built; report passes at global route, not run on a routed database | `runs/global_route.rst` | open |
-| Static IR drop | 3% per rail | not run | | open |
-| Coverage, mutants | 90%, sign-off bars | pass | `signoff --only coverage,mutants` | met |
-| Four-state reset simulation | no unknown control output | pass | `tests/fourstate` | met |
+| Throughput | 4 symbols a cycle | 4.0 | sign-off bench, workload | met |
+| Latency | fixed, at most 300 cycles | 209 in every run | sign-off bench | met |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV | 941 ps | setup slack +7.5 ps, TNS 0 | `runs/full_signoff.rst` | met |
+| Hold, every corner and mode | 0 ps | +3.3 ps (FF) | `runs/full_signoff.rst` | met |
+| APB clock | 5 ns | met in `func` | `runs/full_signoff.rst` | met |
+| Scan shift | 10 ns, 16 chains | setup +4.0 ns at SS; 15 chains of 971 or 972 on clk, 601 on pclk, flushed | `runs/full_signoff.rst` | met |
+| Slew, capacitance, fanout | Liberty and SDC limits | 3 pins over slew at SS (336 ps against 320) | `runs/full_signoff.rst` | open, ECO stage added |
+| Clocks | tree built, port registers near the mean | port registers within 19.2 ps of the mean (limit 47), clock-pin slew 31.2 ps | `runs/full_signoff.rst` | met |
+| Static IR drop | 3% per rail | 1.53% | `runs/full_signoff.rst` | met |
+| DRC, LVS | no error beyond a stock block's | 0 judged markers, LVS clean | `runs/full_signoff.rst` | met |
+| Equivalence, gate-level simulation | final netlist equal to synthesis and RTL | equal; every run passes on both netlists | `runs/full_signoff.rst` | met |
+| Vt mix | SLVT at most 32% | 13.9% | `runs/full_signoff.rst` | met |
+| Outline | 1.6:1, 53% at placement | 228.528 x 142.830 um die, 53.0% | `runs/full_signoff.rst` | met, frozen |
+| M7 | at most two-thirds a region, a full-height third reserved | busiest region 25.5%, nothing on the reserve | `runs/full_signoff.rst` | met |
+| Cells | about 50,000 (estimate) | 104,884 synthesized, 115,965 placed | `runs/full_signoff.rst` | twice the estimate |
+| Coverage, mutants | 90%; sign-off bars | 99.8% lines, 98.8% branches; 100% and 85% of mutants | `runs/full_signoff.rst` | met |
+| Four-state reset simulation | no unknown control output | pass | `runs/full_signoff.rst` | met |
+| Power (workload, TT) | estimate | 124.5 mW, 59.3 mW of it the register files' estimate | `runs/full_signoff.rst` | recorded |
 
 ## Known weaknesses
 
@@ -52,8 +62,9 @@ the run records name their exact sources.
   (`runs/window_taps.rst`). The outline was derived again from the netlist.
 - The four-state reset simulation does not catch a clock-gate enable that
   lacks the reset: Icarus takes the gated clock's first change from 0 to
-  unknown as an edge, so the register is reset anyway. Gate-level runs from
-  random starts in sign-off are meant to cover that case and have not run.
+  unknown as an edge, so the register is reset anyway. Sign-off's
+  gate-level runs from random starts pass on both netlists, which covers
+  the case for the present RTL only as far as those runs reach.
 - Three mutants survive (a write enable of the error and symbol pairs
   stuck at 1, and the energy window's valid pipeline without its reset).
   Each was argued, by reading the RTL, to change no output for any input,
@@ -68,8 +79,19 @@ the run records name their exact sources.
 - Branches not reached by the bench: an unaligned APB access, one branch
   of the pilot grid's lock, and the test-mode side of the reset
   synchronizer.
-- The sign-off crossings check has not run. The synchronizers' first stages
-  sit inside scan chains (never at a chain's end).
+- Sign-off's DRC deck ran on 69 of the die's 345 windows, drawn by its
+  default seed, so faults may stand in windows that were not drawn. ASAP7
+  has no LVS deck, so LVS traced the GDS's metal to the cells' pins and
+  extracted no device.
+- Hold at FF has 3.3 ps of margin after extraction, against the 15 ps that
+  the flow repairs to, and sign-off read hold up to 8 ps below the flow's
+  own figure on the first route.
+- The register files are black boxes with a typical-only Liberty, so the
+  paths through them, their power and the IR drop are estimates.
+- Timing-driven global placement runs with its resizer changes discarded,
+  because kept changes broke the logic of 160 registers
+  (`runs/first_route.rst`). Equivalence was run on each stage's database
+  of one run only.
 - The placed database carries the M7 reserve as obstructions. An abstract
   LEF for chip integration must be written with those tracks free.
 
@@ -83,9 +105,10 @@ the run records name their exact sources.
 | `tb/` | top-level testbench (Verilator) |
 | `tests/cases/` | generated inputs and expected outputs, with `generate.py` |
 | `tests/fourstate/` | four-state reset simulation (Icarus) |
+| `tests/scan_flush/` | scan shift simulation of a gate-level netlist (Verilator) |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | synthesis settings and the project's Tcl stages |
-| `scripts/` | floorplan and scan check, sine table generator |
+| `scripts/` | floorplan and scan check, layout checks, M7 report, faulty-layout generator, sine table generator |
 | `signoff/` | sign-off configuration, locked limits, pending list |
 | `doc/` | specification, interface, design review |
 | `runs/` | run table, run records and pictures |
@@ -109,8 +132,22 @@ It runs the model's unit tests, the four-state reset simulation,
 the flow through global placement with its checks (unconstrained endpoints,
 unmatched constraints, macro legality, supply connections, floorplan and
 scan targets), detailed placement, and `signoff run --early` on the placed
-database. It takes about 40 minutes with 6 threads.
+database. It took 50 minutes with 6 threads on a clean clone of commit
+b23d653, beside a flow run.
 
-Other targets: `make synth`, `make place` (each stage saves a database in
-`build/flow` and reruns only when its inputs' content changes), and
-`python3 tests/cases/generate.py` to rebuild the test cases from the model.
+The sign-off of the level, from a clean checkout:
+
+    make signoff
+
+It builds every stage to GDS, runs `signoff run signoff/tramore_cpr.toml
+--record` (both modes, SS, TT and FF), then the layout checks (Vt mix,
+outline, utilization), the M7 report, the scan flush of the final
+netlist, the four-state reset simulation and `make bad-inputs`, which
+requires each of those checks to fail on a faulty copy of its input. It
+took about two hours with 6 threads and 16 GB for detailed routing.
+
+Other targets: `make synth`, `make place`, `make route`, `make eco`,
+`make final` (each stage saves a database in `build/flow` and reruns only
+when its inputs' content changes), `make layout-checks`, `make m7-report`,
+`make scan-flush`, and `python3 tests/cases/generate.py` to rebuild the
+test cases from the model.
