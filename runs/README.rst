@@ -33,6 +33,7 @@ is the global router's.
    full, 5 taps      route, killed   --        --        --        0         71     --           detail_route.rst
    first route       sign-off, FAIL  +16.8     0         -6.1      0         6      15,834       first_route.rst
    clean checkout    sign-off, FAIL  +7.5      0         +3.3      0         0      16,179       full_signoff.rst
+   ECO on that       sign-off, PASS  +7.5      0         +3.3      0         0      16,181       full_signoff.rst
    ================  ==============  ========  ========  ========  ========  =====  ===========  ====================
 
 WNS and TNS are in ps, and a dash marks a figure that the run did not

@@ -108,3 +108,39 @@ whose cells were added, resized or moved, and routes those nets again. On
 this database the repair found 10 slew violations, inserted 19 buffers and
 routed 174 nets again. The pending list was emptied, since nothing else
 failed.
+
+5 Second run
+============
+
+Commit 3f28569, which added the ECO stage and emptied the pending list,
+was pulled into the same clone and ``make signoff`` was run again. The
+commit changed no input of the stages up to the detailed route, so their
+content hashes matched and those databases were taken as built. The ECO
+stage, the finish stage, the GDS, the sign-off command and the project
+checks ran. The ECO routed its 174 nets to zero violations in four
+iterations, and the finish stage's own extraction found no slew or
+capacitance violation. The stages took 23 minutes to GDS, the sign-off
+command 22 and the project checks 5.
+
+The run ended in SIGNOFF PASS:
+
+.. code-block:: text
+
+   SIGNOFF PASS tramore_cpr: 28 passed; not applicable: frozen, antenna, rebuilt,
+   levels, faults, record
+
+The figures are those of the table in section 2, with 115,984 placed cells
+and a cell area of 16,181 um^2, and ``--record`` wrote them to
+runs/signoff.csv. Every project check passed again on the final layout and
+netlist (SLVT 13.9%, busiest M7 region 25.5%, every chain flushed, four-state
+pass), and each failed again on its faulty input.
+
+6 Not checked
+=============
+
+The whole flow was not run again from synthesis at commit 3f28569. The
+stages before the ECO are deterministic at a fixed thread count (the clock
+tree stage gave identical figures in two runs), but the passing run rests
+on databases that the first invocation built. Antenna rules do not exist
+for the kit, and the DRC deck judged the 69 windows of its default draw.
+Hold at FF has 3.3 ps of margin.

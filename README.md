@@ -10,28 +10,27 @@ two-port register files, controlled over APB3.
 
 ![Routed design](runs/full_signoff.png)
 
-The picture is the final layout of the run in `runs/full_signoff.rst`,
-drawn from its DEF: the three register-file pairs along the north edge,
-registers coloured by unit, other cells and fill grey, and the reserved M7
-tracks hatched.
+The picture is the final layout of the passing run in
+`runs/full_signoff.rst` (section 5), drawn from its DEF: the three
+register-file pairs along the north edge, registers coloured by unit,
+other cells and fill grey, and the reserved M7 tracks hatched.
 
 ## Status
 
-The RTL is frozen at commit da4159e (WINDOW_TAPS = 5), as stated in the
-specification (section 15). The flow builds the design from a clean
-checkout to GDS, and `make signoff` runs the sign-off command in both
-modes at SS, TT and FF and the project's own checks.
+The design is **signed off**: `make signoff` at commit 3f28569 gave
+SIGNOFF PASS (28 checks passed, none open, the pending list empty), and
+every project check passed and failed on its faulty input. The RTL is
+frozen at commit da4159e (WINDOW_TAPS = 5), as stated in the
+specification (section 15).
 
-The first `make signoff` from a clean checkout (commit 7c74629) ended in
-SIGNOFF FAIL on one design check: three pins over the 320 ps slew limit
-at SS. Every other check passed its items, and eighteen failed only on
-stale pending rows. An ECO stage on the routed database now repairs slew
-on extracted parasitics, and the pending list is empty. The run of that
-fix is described in `runs/full_signoff.rst`. The design is **not signed
-off** until a `make signoff` gives SIGNOFF PASS.
+The passing run is the second `make signoff` in one clean clone. The first,
+at commit 7c74629, built every stage from synthesis and failed on three
+pins over the slew limit at SS. Commit 3f28569 added an ECO stage that
+repairs slew on extracted parasitics and changed no earlier stage's input,
+so the second run rebuilt only the ECO, finish and GDS before sign-off.
+Both runs are in `runs/full_signoff.rst`.
 
-The figures below come from the sign-off run of commit 7c74629 unless the
-row names another run.
+The figures below come from that sign-off run of commit 3f28569.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
@@ -41,15 +40,15 @@ row names another run.
 | Hold, every corner and mode | 0 ps | +3.3 ps (FF) | `runs/full_signoff.rst` | met |
 | APB clock | 5 ns | met in `func` | `runs/full_signoff.rst` | met |
 | Scan shift | 10 ns, 16 chains | setup +4.0 ns at SS; 15 chains of 971 or 972 on clk, 601 on pclk, flushed | `runs/full_signoff.rst` | met |
-| Slew, capacitance, fanout | Liberty and SDC limits | 3 pins over slew at SS (336 ps against 320) | `runs/full_signoff.rst` | open, ECO stage added |
+| Slew, capacitance, fanout | Liberty and SDC limits | none over after the ECO (3 pins over slew at SS before it) | `runs/full_signoff.rst` | met |
 | Clocks | tree built, port registers near the mean | port registers within 19.2 ps of the mean (limit 47), clock-pin slew 31.2 ps | `runs/full_signoff.rst` | met |
 | Static IR drop | 3% per rail | 1.53% | `runs/full_signoff.rst` | met |
-| DRC, LVS | no error beyond a stock block's | 0 judged markers, LVS clean | `runs/full_signoff.rst` | met |
+| DRC, LVS | no error beyond a stock block's | 0 judged markers in the deck's 69 drawn windows; LVS connectivity clean | `runs/full_signoff.rst` | met |
 | Equivalence, gate-level simulation | final netlist equal to synthesis and RTL | equal; every run passes on both netlists | `runs/full_signoff.rst` | met |
 | Vt mix | SLVT at most 32% | 13.9% | `runs/full_signoff.rst` | met |
 | Outline | 1.6:1, 53% at placement | 228.528 x 142.830 um die, 53.0% | `runs/full_signoff.rst` | met, frozen |
 | M7 | at most two-thirds a region, a full-height third reserved | busiest region 25.5%, nothing on the reserve | `runs/full_signoff.rst` | met |
-| Cells | about 50,000 (estimate) | 104,884 synthesized, 115,965 placed | `runs/full_signoff.rst` | twice the estimate |
+| Cells | about 50,000 (estimate) | 104,884 synthesized, 115,984 placed | `runs/full_signoff.rst` | twice the estimate |
 | Coverage, mutants | 90%; sign-off bars | 99.8% lines, 98.8% branches; 100% and 85% of mutants | `runs/full_signoff.rst` | met |
 | Four-state reset simulation | no unknown control output | pass | `runs/full_signoff.rst` | met |
 | Power (workload, TT) | estimate | 124.5 mW, 59.3 mW of it the register files' estimate | `runs/full_signoff.rst` | recorded |
@@ -86,6 +85,10 @@ row names another run.
 - Hold at FF has 3.3 ps of margin after extraction, against the 15 ps that
   the flow repairs to, and sign-off read hold up to 8 ps below the flow's
   own figure on the first route.
+- The passing sign-off took the databases up to detailed routing from the
+  first run in the same clone, at commit 7c74629, because the later commit
+  changed none of their inputs. The whole flow has not been run from
+  synthesis at commit 3f28569.
 - The register files are black boxes with a typical-only Liberty, so the
   paths through them, their power and the IR drop are estimates.
 - Timing-driven global placement runs with its resizer changes discarded,
