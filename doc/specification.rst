@@ -774,23 +774,23 @@ as three back-to-back pairs whose pin edges face outward. In its own
 orientation a macro has all its pins on its west edge (M4), so the west
 macro of each pair is placed ``R0`` and the east one ``MY``. Each pin edge
 faces a channel of at least 10 um, and the two pin edges that face each
-other between the error and energy pairs share a channel of 20 um. The
+other between the error and energy pairs share one channel of 12.08 um. The
 error and energy pairs are centred on the middle third, above the window
 sums, and the symbol pair is centred on the east third, beside the final
 derotator. A placement keep-out of 2 um surrounds each pair to leave room
 for pin access. Logic fills the channels and the rows below. The positions
-at the estimated core size are listed in the following table, with the row
-at y = 74.4 to 108.0 um.
+in the frozen outline are listed in the following table, with the row at
+y = 108.144 to 141.744 um.
 
 =================  ===========  ===========  =========
 Instance           x (um)       Orientation  Pins face
 =================  ===========  ===========  =========
-``u_err_ram0``     59.28        ``R0``       west
-``u_err_ram1``     67.64        ``MY``       east
-``u_nrg_ram0``     96.00        ``R0``       west
-``u_nrg_ram1``     104.36       ``MY``       east
-``u_sym_ram0``     134.97       ``R0``       west
-``u_sym_ram1``     143.33       ``MY``       east
+``u_err_ram0``     89.24        ``R0``       west
+``u_err_ram1``     97.60        ``MY``       east
+``u_nrg_ram0``     118.04       ``R0``       west
+``u_nrg_ram1``     126.40       ``MY``       east
+``u_sym_ram0``     185.24       ``R0``       west
+``u_sym_ram1``     193.60       ``MY``       east
 =================  ===========  ===========  =========
 
 12.3 Units and pins
