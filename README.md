@@ -146,8 +146,10 @@ It builds every stage to GDS, runs `signoff run signoff/tramore_cpr.toml
 --record` (both modes, SS, TT and FF), then the layout checks (Vt mix,
 outline, utilization), the M7 report, the scan flush of the final
 netlist, the four-state reset simulation and `make bad-inputs`, which
-requires each of those checks to fail on a faulty copy of its input. It
-took about two hours with 6 threads and 16 GB for detailed routing.
+requires each of those checks to fail on a faulty copy of its input. With
+6 threads the flow took 95 minutes to GDS before the ECO stage was added,
+which adds about 20, and the sign-off command about 20; detailed routing
+needs 16 GB.
 
 Other targets: `make synth`, `make place`, `make route`, `make eco`,
 `make final` (each stage saves a database in `build/flow` and reruns only
