@@ -96,3 +96,13 @@ min    = 4.0
 [[goal]]
 figure = "bench_max_latency_cycles"
 max    = 300
+
+# ------------------------------------------------------------------------------
+# Outline, fixed at RTL freeze
+# ------------------------------------------------------------------------------
+
+# 228.528 x 142.830 um, 1.6:1, 53% utilization at the start of placement
+[[goal]]
+figure = "die_area_um2"
+min    = 32630
+max    = 32650
