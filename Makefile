@@ -93,24 +93,21 @@ place:        $(FLOW_DIR)/9_place.odb
 # ------------------------------------------------------------------------------
 
 # The flow through global placement, then the design checks for each mode
-# and the floorplan check on that database. OpenSTA passes no clock edge
-# through an ICG whose SE is held at 1, so in shift mode every gated register
-# reads as unconstrained. That mode is checked here for empty matches only,
-# and signoff's early run checks its endpoints.
+# and the floorplan check on that database. Shift mode leaves scan_en free,
+# so every clock gate passes the shift clocks and each mode's endpoints are
+# checked in full.
 ci-flow: $(FLOW_DIR)/8_global_place.odb
-	for sdc in $(FLOW_SDC) constraints/func.sdc; do \
+	for sdc in $(FLOW_SDC) constraints/func.sdc constraints/shift.sdc; do \
 	    CHECK_SDC=$$sdc CHECK_ENDPOINTS=1 INPUT=$< $(OPENROAD) flow/ci_checks.tcl 2>&1 \
 	        | tee $(FLOW_DIR)/logs/ci_checks_$$(basename $$sdc .sdc).log || exit 1; \
 	done
-	CHECK_SDC=constraints/shift.sdc CHECK_ENDPOINTS=0 INPUT=$< $(OPENROAD) flow/ci_checks.tcl 2>&1 \
-	    | tee $(FLOW_DIR)/logs/ci_checks_shift.log
 	INPUT=$< $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(FLOW_DIR)/logs/check_floorplan.log
 
 check-floorplan: $(FLOW_DIR)/8_global_place.odb
 	INPUT=$< $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(FLOW_DIR)/logs/check_floorplan.log
 
-# Signoff's early checks on the placed database
-early: $(FLOW_DIR)/9_place.odb
+# Signoff's early checks on the globally placed database
+early: $(FLOW_DIR)/8_global_place.odb
 	signoff run signoff/tramore_cpr.toml --early $< --out build/signoff/early
 
 clean-flow:
@@ -121,15 +118,19 @@ clean-flow:
 # ------------------------------------------------------------------------------
 
 # The function checks and the physical flow run side by side, so the
-# mutation run overlaps synthesis and placement.
+# mutation run overlaps synthesis and global placement. The flow takes
+# THREADS cores and the function checks most of the rest.
 .PHONY: ci ci-function ci-physical model-test fourstate
+
+CI_JOBS ?= 8
 
 ci:
 	$(MAKE) -j2 ci-function ci-physical
 	@echo "ci: all steps passed"
 
 ci-function: model-test fourstate
-	signoff run signoff/tramore_cpr.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/function
+	signoff run signoff/tramore_cpr.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) \
+	    --out build/signoff/function
 
 ci-physical: ci-flow
 	$(MAKE) early
@@ -196,11 +197,28 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb $(STREAM_LYT)
 # Project checks
 # ------------------------------------------------------------------------------
 
-.PHONY: layout-checks scan-flush bad-inputs signoff
+.PHONY: layout-checks flow-timing picture unit-report scan-flush bad-inputs signoff
 
 layout-checks: $(FLOW_DIR)/final.odb
 	INPUT=$< STARTING=$(FLOW_DIR)/6_scan.odb $(OPENROAD) scripts/layout_checks.tcl 2>&1 \
 	    | tee $(FLOW_DIR)/logs/layout_checks.log
+
+# The flow's own slack of the final design, one mode and one corner a session
+flow-timing: $(FLOW_DIR)/final.odb
+	for mode in func shift; do \
+	    for corner in "slow SS" "typical TT" "fast FF"; do \
+	        CORNERS="$$corner" MODE_SDC=constraints/$$mode.sdc SPEF=$(FLOW_DIR)/final.spef INPUT=$< \
+	            $(OPENROAD) scripts/flow_timing.tcl > $(FLOW_DIR)/logs/flow_timing_$${mode}_$${corner#* }.log 2>&1 || exit 1; \
+	        grep "^flow timing" $(FLOW_DIR)/logs/flow_timing_$${mode}_$${corner#* }.log || exit 1; \
+	    done; \
+	done | tee $(FLOW_DIR)/reports/flow_timing.rpt
+
+# Layout picture with the registers coloured by unit
+picture: $(FLOW_DIR)/final.odb
+	$(KLAYOUT) -zz -r flow/picture.py -rd source=$(FLOW_DIR)/final.def -rd image=$(FLOW_DIR)/final.png
+
+unit-report: $(FLOW_DIR)/final.odb
+	INPUT=$< $(OPENROAD) scripts/unit_report.tcl 2>&1 | tee $(FLOW_DIR)/logs/unit_report.log
 
 m7-report: $(FLOW_DIR)/final.odb
 	INPUT=$< $(OPENROAD) scripts/m7_report.tcl 2>&1 | tee $(FLOW_DIR)/logs/m7_report.log
@@ -217,8 +235,11 @@ bad-inputs: $(FLOW_DIR)/final.odb
 	! INPUT=$(BAD_DIR)/bad.odb STARTING=$(FLOW_DIR)/6_scan.odb $(OPENROAD) scripts/layout_checks.tcl 2>&1 \
 	    | tee $(BAD_DIR)/layout_checks.log
 	! INPUT=$(BAD_DIR)/bad.odb $(OPENROAD) scripts/m7_report.tcl 2>&1 | tee $(BAD_DIR)/m7_report.log
+	! INPUT=$(BAD_DIR)/bad.odb $(OPENROAD) scripts/unit_report.tcl 2>&1 | tee $(BAD_DIR)/unit_report.log
 	bash tests/scan_flush/break_check.sh $(FLOW_DIR)/final.v $(BAD_DIR)/scan_flush 2>&1 \
 	    | tee $(BAD_DIR)/scan_flush.log
+	bash tests/fourstate/break_check.sh rtl $(BAD_DIR)/fourstate 2>&1 \
+	    | tee $(BAD_DIR)/fourstate.log
 	@echo "bad-inputs: every project check failed on its faulty input"
 
 # ------------------------------------------------------------------------------
@@ -234,7 +255,7 @@ signoff:
 	status=0; \
 	signoff run signoff/tramore_cpr.toml -j $(SIGNOFF_JOBS) --record 2>&1 | tee $(FLOW_DIR)/logs/signoff.log \
 	    || status=1; \
-	for check in layout-checks m7-report scan-flush fourstate bad-inputs; do \
+	for check in flow-timing picture layout-checks m7-report unit-report scan-flush fourstate bad-inputs; do \
 	    $(MAKE) $$check || { echo "make signoff: $$check failed"; status=1; }; \
 	done; \
 	exit $$status

@@ -16,10 +16,11 @@ source $constraints_dir/clocks.sdc
 # Mode
 # ------------------------------------------------------------------------------
 
-# Shift mode holds test_mode and scan_en high, which bypasses the reset
-# synchronizers and selects the scan input of every flip-flop.
+# Shift mode holds test_mode high, which bypasses the reset synchronizers.
+# scan_en is left free, so its tree to every scan flip-flop and clock gate is
+# timed against the shift clocks under its port budget, and the change from
+# shift to capture is checked at the shift period.
 set_case_analysis 1 [get_ports test_mode]
-set_case_analysis 1 [get_ports scan_en]
 
 # Both resets are held inactive while the chains shift.
 set_case_analysis 1 [get_ports rst_n]

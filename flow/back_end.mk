@@ -37,3 +37,12 @@ export DETAIL_ROUTE_ITERATIONS = 12
 
 # The filler takes each gap with fill of its neighbours' threshold voltage.
 export FILL_CELLS = $(foreach vt,L R SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
+
+# ------------------------------------------------------------------------------
+# ECO on extracted parasitics
+# ------------------------------------------------------------------------------
+
+# Hold is repaired to 10 ps on the extracted wires, which leaves room for the
+# few ps that a top's flat timing reads worse than the block alone.
+export ECO_HOLD_MARGIN  = 10
+export ECO_SETUP_MARGIN = 5

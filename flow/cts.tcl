@@ -155,18 +155,6 @@ estimate_parasitics -placement
 set report_dir [file dirname $::env(OUTPUT)]/reports
 file mkdir $report_dir
 
-proc report_corners {label} {
-    foreach corner {slow fast} {
-        set scene [sta::find_scene $corner]
-        puts [format "%-12s %-5s  setup WNS %8.1f ps  TNS %10.1f ps  hold WNS %8.1f ps  TNS %10.1f ps" \
-                  $label $corner \
-                  [sta::time_sta_ui [sta::worst_slack_scene $scene max]] \
-                  [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]] \
-                  [sta::time_sta_ui [sta::worst_slack_scene $scene min]] \
-                  [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene min]]]
-    }
-}
-
 report_corners "tree"
 foreach clock {core_clk apb_clk} {
     foreach corner {slow fast} {

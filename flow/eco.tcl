@@ -1,5 +1,5 @@
 # ==============================================================================
-# eco.tcl: electrical repair on extracted parasitics
+# eco.tcl: timing and electrical repair on extracted parasitics
 # ==============================================================================
 
 source $::env(PROJECT_DIR)/flow/load.tcl
@@ -15,70 +15,106 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*}
 set ::clock_tree_built 1
 read_constraints
 
-# ------------------------------------------------------------------------------
-# Extracted parasitics
-# ------------------------------------------------------------------------------
-
-# Estimates after global routing left a few long nets over the slew limit
-# that only extraction shows, so repair runs on the routed wires.
-set spef [file rootname $::env(OUTPUT)]_input.spef
-exec env SPEF=$spef openroad -threads $::env(THREADS) -exit -no_init \
-    $::env(PROJECT_DIR)/flow/extract.tcl >@ stdout 2>@ stderr
-foreach corner {slow fast} {
-    read_spef -corner $corner $spef
-}
 set report_dir [file dirname $::env(OUTPUT)]/reports
 file mkdir $report_dir
-report_check_types -max_slew -max_capacitance -violators > $report_dir/13_eco_electrical_before.rpt
 
 # ------------------------------------------------------------------------------
-# Repair
+# Extraction
 # ------------------------------------------------------------------------------
 
-# Instances are noted before the repair, so that the nets of every cell
-# that is added, resized or moved lose their wires and are routed again.
-set before {}
-foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+# Extraction drops the router's patches in memory, so it reads a saved copy
+# in a session of its own. Each corner reads the SPEF on its own, which
+# gives sign-off's figures in one session, because no clock here is
+# generated.
+proc read_extracted {database round} {
+    set spef [file rootname $::env(OUTPUT)]_round$round.spef
+    exec env INPUT=$database SPEF=$spef openroad -threads $::env(THREADS) -exit -no_init \
+        $::env(PROJECT_DIR)/flow/extract.tcl >@ stdout 2>@ stderr
+    foreach corner {slow fast} {
+        read_spef -corner $corner $spef
+    }
 }
 
-global_route -start_incremental
-repair_design
-detailed_placement
+# ------------------------------------------------------------------------------
+# Repair and route
+# ------------------------------------------------------------------------------
 
-set touched {}
-foreach inst [$block getInsts] {
-    set now [list [[$inst getMaster] getName] [$inst getLocation]]
-    set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq $now} {
-        continue
+# Estimates before routing read hold about 12 ps better at FF and setup 8 ps
+# worse at SS than the extracted wires, so repair runs on the routed wires.
+# Hold is repaired with margin for a top's flat timing, which reads hold
+# inside a block a few ps worse than the block alone. The nets of every cell
+# that is added, resized or moved lose their wires and are routed again.
+proc repair_round {round} {
+    global block report_dir
+    set before {}
+    foreach inst [$block getInsts] {
+        dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
     }
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-            dict set touched [$net getName] $net
+
+    global_route -start_incremental
+    repair_design
+    repair_timing -hold  -hold_margin  $::env(ECO_HOLD_MARGIN) -setup_margin $::env(ECO_SETUP_MARGIN)
+    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100
+    detailed_placement
+    report_corners "repaired $round"
+
+    set touched {}
+    foreach inst [$block getInsts] {
+        set now [list [[$inst getMaster] getName] [$inst getLocation]]
+        set name [$inst getName]
+        if {[dict exists $before $name] && [dict get $before $name] eq $now} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                dict set touched [$net getName] $net
+            }
         }
     }
-}
-foreach net [dict values $touched] {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
+    foreach net [dict values $touched] {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
     }
+    puts "ECO round $round: [dict size $touched] nets to route again"
+    global_route -end_incremental
+    global_connect
+    check_placement -verbose
+    if {[dict size $touched] == 0} {
+        return
+    }
+
+    detailed_route \
+        -droute_end_iter      $::env(DETAIL_ROUTE_ITERATIONS) \
+        -output_drc           $report_dir/13_eco_drc_round$round.rpt \
+        -verbose 1
+    puts "Router violations after round $round: [drt::detailed_route_num_drvs]"
 }
-puts "ECO: [dict size $touched] nets to route again"
-global_route -end_incremental
-global_connect
-check_placement -verbose
 
 # ------------------------------------------------------------------------------
-# Detailed route of the changed nets
+# First round
 # ------------------------------------------------------------------------------
 
-detailed_route \
-    -droute_end_iter      $::env(DETAIL_ROUTE_ITERATIONS) \
-    -output_drc           $report_dir/13_eco_drc.rpt \
-    -verbose 1
-puts "Router violations: [drt::detailed_route_num_drvs]"
+read_extracted $::env(INPUT) 1
+report_corners "extracted 1"
+report_check_types -max_slew -max_capacitance -violators > $report_dir/13_eco_electrical_before.rpt
+report_checks -path_delay min -scenes fast -group_path_count 20 -format full_clock_expanded \
+    -digits 1 > $report_dir/13_eco_hold_fast_before.rpt
+repair_round 1
+
+# ------------------------------------------------------------------------------
+# Second round
+# ------------------------------------------------------------------------------
+
+# The new cells' nets are timed without their wires in the first round,
+# which read hold at FF 2.3 ps better than extraction after the route. The
+# second round repairs what the routed wires show.
+set first [file rootname $::env(OUTPUT)]_round1.odb
+write_db $first
+read_extracted $first 2
+report_corners "extracted 2"
+repair_round 2
 
 save_stage

@@ -53,15 +53,7 @@ foreach corner {slow fast} {
     read_spef -corner $corner $flow_dir/final.spef
 }
 
-foreach corner {slow fast} {
-    set scene [sta::find_scene $corner]
-    puts [format "final        %-5s  setup WNS %8.1f ps  TNS %10.1f ps  hold WNS %8.1f ps  TNS %10.1f ps" \
-              $corner \
-              [sta::time_sta_ui [sta::worst_slack_scene $scene max]] \
-              [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]] \
-              [sta::time_sta_ui [sta::worst_slack_scene $scene min]] \
-              [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene min]]]
-}
+report_corners "final"
 report_clock_skew -setup -digits 1
 report_clock_skew -hold -digits 1
 report_design_area

@@ -22,12 +22,18 @@ proc read_physical {} {
 }
 
 # ------------------------------------------------------------------------------
-# Timing views at the slow and fast corners
+# Timing views
 # ------------------------------------------------------------------------------
 
-# Standard cells are read first, so the SDC's units are ps and fF.
-define_corners slow fast
-foreach {corner process} {slow SS fast FF} {
+# Standard cells are read first, so the SDC's units are ps and fF. A report
+# that times one corner a session, as sign-off does, names it in CORNERS.
+if {[info exists ::env(CORNERS)]} {
+    set corner_processes $::env(CORNERS)
+} else {
+    set corner_processes {slow SS fast FF}
+}
+define_corners {*}[dict keys $corner_processes]
+foreach {corner process} $corner_processes {
     foreach vt {LVT RVT SLVT} {
         foreach group {AO_%_211120.lib.gz INVBUF_%_220122.lib.gz OA_%_211120.lib.gz
                        SIMPLE_%_211120.lib.gz SEQ_%_220123.lib} {
@@ -64,4 +70,20 @@ proc save_stage {} {
     set partial $::env(OUTPUT).partial
     write_db $partial
     file rename -force $partial $::env(OUTPUT)
+}
+
+# ------------------------------------------------------------------------------
+# Slack at both corners
+# ------------------------------------------------------------------------------
+
+proc report_corners {label} {
+    foreach corner [dict keys $::corner_processes] {
+        set scene [sta::find_scene $corner]
+        puts [format "%-12s %-5s  setup WNS %8.1f ps  TNS %10.1f ps  hold WNS %8.1f ps  TNS %10.1f ps" \
+                  $label $corner \
+                  [sta::time_sta_ui [sta::worst_slack_scene $scene max]] \
+                  [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]] \
+                  [sta::time_sta_ui [sta::worst_slack_scene $scene min]] \
+                  [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene min]]]
+    }
 }

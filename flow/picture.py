@@ -6,7 +6,7 @@
 #
 # Registers keep their unit's instance name through flat synthesis, so they
 # are coloured by unit. Other cells are grey, macros dark, and the M7
-# reserve is hatched.
+# reserve is hatched. A key of the colours is drawn below the die.
 
 import os
 import re
@@ -89,6 +89,42 @@ for block in re.findall(r"- LAYER M7.*?;", blockages, re.S):
 top.shapes(layer_for("outline")).insert(pya.DBox(*die))
 
 # ------------------------------------------------------------------------------
+# Key
+# ------------------------------------------------------------------------------
+
+colours = dict(unit_colours)
+colours.update({"logic": 0xc8c8c8, "other registers": 0x7f7f7f, "macro": 0x404040,
+                "reserve": 0xff0000, "outline": 0x000000, "key": 0x000000})
+
+# Units that share a colour share an entry. Only groups that were drawn
+# get one.
+entries = []
+for group in [unit for unit, _ in unit_colours] + ["other registers", "logic", "macro", "reserve"]:
+    if group not in layers:
+        continue
+    label = "M7 reserve" if group == "reserve" else group
+    same = [entry for entry in entries if entry[0] == colours[group]]
+    if same:
+        same[0][2] += " / " + label
+    else:
+        entries.append([colours[group], layers[group], label])
+
+columns = 3
+column_width = (die[2] - die[0]) / columns
+row_height = 0.036 * (die[3] - die[1])
+swatch = 0.6 * row_height
+key_rows = (len(entries) + columns - 1) // columns
+key_top = die[1] - 0.5 * row_height
+for index, (_, layer, label) in enumerate(entries):
+    x = die[0] + (index % columns) * column_width
+    y = key_top - (index // columns + 1) * row_height
+    top.shapes(layer).insert(pya.DBox(x, y, x + swatch, y + swatch))
+    # The view's default font draws a label above its anchor, so the anchor
+    # sits at the foot of the swatch.
+    top.shapes(layer_for("key")).insert(pya.DText(label, pya.DTrans(x + 1.5 * swatch, y)))
+key_bottom = key_top - key_rows * row_height - 0.3 * row_height
+
+# ------------------------------------------------------------------------------
 # Picture
 # ------------------------------------------------------------------------------
 
@@ -100,13 +136,12 @@ view.max_hier()
 os.remove(drawing)
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
-view.set_config("text-visible", "false")
+view.set_config("text-visible", "true")
+view.set_config("text-font", "0")
+view.set_config("text-color", "#000000")
 
-colours = dict(unit_colours)
-colours.update({"logic": 0xc8c8c8, "other registers": 0x7f7f7f, "macro": 0x404040,
-                "reserve": 0xff0000, "outline": 0x000000})
 view.clear_layers()
-for group in ["outline", "logic", "other registers"] + [unit for unit, _ in unit_colours] + ["macro", "reserve"]:
+for group in ["outline", "logic", "other registers"] + [unit for unit, _ in unit_colours] + ["macro", "reserve", "key"]:
     if group not in layers:
         continue
     props = pya.LayerPropertiesNode()
@@ -117,7 +152,8 @@ for group in ["outline", "logic", "other registers"] + [unit for unit, _ in unit
     props.width = 0
     view.insert_layer(view.end_layers(), props)
 
-view.zoom_box(pya.DBox(*die).enlarged(1.0))
+drawn = pya.DBox(die[0], key_bottom, die[2], die[3]).enlarged(1.0)
+view.zoom_box(drawn)
 width = int(globals().get("width") or 900)
-height = int(width * (die[3] - die[1] + 2.0) / (die[2] - die[0] + 2.0))
+height = int(width * drawn.height() / drawn.width())
 view.save_image(image, width, height)

@@ -4,9 +4,10 @@
 
 # INPUT=DB OUTPUT=DB openroad -exit -no_init scripts/bad_layout.tcl
 #
-# The copy breaks what the layout checks and the M7 report guard. Every RVT
-# cell becomes SLVT, the die grows by one site, and a supply wire covers
-# reserved and free M7 tracks across one region of 10 um.
+# The copy breaks what the layout checks, the M7 report and the unit report
+# guard. Every RVT cell becomes SLVT, the die grows by one site, a supply
+# wire covers reserved and free M7 tracks across one region of 10 um, and
+# the slicer's cells take a name that no unit has.
 
 read_db $::env(INPUT)
 set db    [ord::get_db]
@@ -41,5 +42,16 @@ set y1    [expr {[$core yMin] + round(20.0 * $dbu)}]
 set swire [odb::dbSWire_create [$block findNet VSS] ROUTED]
 odb::dbSBox_create $swire $m7 $x1 $y1 [expr {$x1 + round(10.0 * $dbu)}] [expr {$y1 + round(2.0 * $dbu)}] STRIPE
 puts "M7 supply wire added at ([expr {$x1 / double($dbu)}], [expr {$y1 / double($dbu)}]) um"
+
+# Unit names
+set renamed 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[string match u_slicer.* $name]} {
+        $inst rename [string replace $name 0 7 u_slicr]
+        incr renamed
+    }
+}
+puts "Slicer cells renamed: $renamed"
 
 write_db $::env(OUTPUT)
