@@ -12,9 +12,6 @@ set_routing_layers -clock  $::env(CTS_MIN_LAYER)-$::env(CTS_MAX_LAYER)
 set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*}
 
-set ::clock_tree_built 1
-read_constraints
-
 set report_dir [file dirname $::env(OUTPUT)]/reports
 file mkdir $report_dir
 
@@ -25,7 +22,8 @@ file mkdir $report_dir
 # Extraction drops the router's patches in memory, so it reads a saved copy
 # in a session of its own. Each corner reads the SPEF on its own, which
 # gives sign-off's figures in one session, because no clock here is
-# generated.
+# generated. The port budgets count from the registers' mean clock arrival
+# on the extracted wires, so the SDC is read again after each SPEF.
 proc read_extracted {database round} {
     set spef [file rootname $::env(OUTPUT)]_round$round.spef
     exec env INPUT=$database SPEF=$spef openroad -threads $::env(THREADS) -exit -no_init \
@@ -33,6 +31,8 @@ proc read_extracted {database round} {
     foreach corner {slow fast} {
         read_spef -corner $corner $spef
     }
+    set ::clock_tree_built 1
+    read_constraints
 }
 
 # ------------------------------------------------------------------------------

@@ -42,16 +42,17 @@ write_verilog -remove_cells $physical $flow_dir/final.v
 # Extracted timing
 # ------------------------------------------------------------------------------
 
-set ::clock_tree_built 1
-read_constraints
-
 # One set of rules serves both corners, and each corner reads the SPEF on
-# its own so that the fast corner is annotated too.
+# its own so that the fast corner is annotated too. The port budgets count
+# from the registers' mean clock arrival on the extracted wires, so the SDC
+# is read after the SPEF.
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $flow_dir/final.spef
 foreach corner {slow fast} {
     read_spef -corner $corner $flow_dir/final.spef
 }
+set ::clock_tree_built 1
+read_constraints
 
 report_corners "final"
 report_clock_skew -setup -digits 1

@@ -5,9 +5,11 @@
 source $::env(PROJECT_DIR)/flow/load.tcl
 load_stage
 
+# The port budgets count from the mean clock arrival on the extracted wires,
+# so the SDC is read after the SPEF.
+read_spef $::env(SPEF)
 set ::clock_tree_built 1
 read_sdc $::env(MODE_SDC)
-read_spef $::env(SPEF)
 
 set corner [lindex $::corner_processes 0]
 set scene  [sta::find_scene $corner]
