@@ -194,6 +194,12 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb $(STREAM_LYT)
 	mv $(FLOW_DIR)/final.partial.gds $@
 
 # ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+
+include flow/views.mk
+
+# ------------------------------------------------------------------------------
 # Project checks
 # ------------------------------------------------------------------------------
 
@@ -240,6 +246,7 @@ bad-inputs: $(FLOW_DIR)/final.odb
 	    | tee $(BAD_DIR)/scan_flush.log
 	bash tests/fourstate/break_check.sh rtl $(BAD_DIR)/fourstate 2>&1 \
 	    | tee $(BAD_DIR)/fourstate.log
+	$(MAKE) views-bad
 	@echo "bad-inputs: every project check failed on its faulty input"
 
 # ------------------------------------------------------------------------------
@@ -255,7 +262,7 @@ signoff:
 	status=0; \
 	signoff run signoff/tramore_cpr.toml -j $(SIGNOFF_JOBS) --record 2>&1 | tee $(FLOW_DIR)/logs/signoff.log \
 	    || status=1; \
-	for check in flow-timing picture layout-checks m7-report unit-report scan-flush fourstate bad-inputs; do \
+	for check in flow-timing picture layout-checks m7-report unit-report scan-flush fourstate views-check bad-inputs; do \
 	    $(MAKE) $$check || { echo "make signoff: $$check failed"; status=1; }; \
 	done; \
 	exit $$status
