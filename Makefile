@@ -203,7 +203,7 @@ include flow/views.mk
 # Project checks
 # ------------------------------------------------------------------------------
 
-.PHONY: layout-checks flow-timing picture unit-report scan-flush bad-inputs signoff
+.PHONY: layout-checks flow-timing worst-paths picture unit-report scan-flush bad-inputs signoff
 
 layout-checks: $(FLOW_DIR)/final.odb
 	INPUT=$< STARTING=$(FLOW_DIR)/6_scan.odb $(OPENROAD) scripts/layout_checks.tcl 2>&1 \
@@ -218,6 +218,10 @@ flow-timing: $(FLOW_DIR)/final.odb
 	        grep "^flow timing" $(FLOW_DIR)/logs/flow_timing_$${mode}_$${corner#* }.log || exit 1; \
 	    done; \
 	done | tee $(FLOW_DIR)/reports/flow_timing.rpt
+
+# Worst setup path at SS and hold path at FF of sign-off, in each mode
+worst-paths:
+	python3 scripts/worst_paths.py build/signoff/$(DESIGN_NAME)/timing | tee $(FLOW_DIR)/reports/worst_paths.rpt
 
 # Layout picture with the registers coloured by unit
 picture: $(FLOW_DIR)/final.odb
@@ -262,7 +266,7 @@ signoff:
 	status=0; \
 	signoff run signoff/tramore_cpr.toml -j $(SIGNOFF_JOBS) --record 2>&1 | tee $(FLOW_DIR)/logs/signoff.log \
 	    || status=1; \
-	for check in flow-timing picture layout-checks m7-report unit-report scan-flush fourstate views-check bad-inputs; do \
+	for check in flow-timing worst-paths picture layout-checks m7-report unit-report scan-flush fourstate views-check bad-inputs; do \
 	    $(MAKE) $$check || { echo "make signoff: $$check failed"; status=1; }; \
 	done; \
 	exit $$status
