@@ -135,6 +135,9 @@ ci-function: model-test fourstate
 ci-physical: ci-flow
 	$(MAKE) early
 
+# Proofs that the sign-off draw's surviving mutants change no output
+include formal/formal.mk
+
 model-test:
 	python3 -m pytest -q -p no:cacheprovider model
 

@@ -1,0 +1,39 @@
+# ==============================================================================
+# formal.mk: mutant equivalence proofs and their failing controls
+# ==============================================================================
+
+# Included by the Makefile, and run outside CI. SBY returns 0 only when a
+# task ends with its expected status, so a timeout, an error or an undecided
+# engine fails the target. Every proof is also run on a mutation that does
+# change an output, and that run must end in FAIL.
+
+FORMAL_DIR      = build/formal
+FORMAL_PROOFS   = live_environment m091_err_ram1_wen m102_sym_ram1_wen m109_valid_pipe_reset
+FORMAL_CONTROLS = live_environment:control m091_err_ram1_wen:control \
+                  m091_err_ram1_wen:control_outputs m102_sym_ram1_wen:control \
+                  m109_valid_pipe_reset:control
+FORMAL_SBY      = nice -n 10 sby -f
+
+.PHONY: mutant-proofs mutant-proofs-bad formal-generated
+
+formal-generated:
+	python3 formal/generate.py --rtl rtl --out $(FORMAL_DIR)/generated
+
+mutant-proofs: formal-generated
+	@for name in $(FORMAL_PROOFS); do \
+	    $(FORMAL_SBY) -d $(FORMAL_DIR)/$${name}_proof formal/$${name}.sby proof \
+	        > $(FORMAL_DIR)/$${name}_proof.log 2>&1 \
+	        || { echo "mutant-proofs: $$name did not pass, see $(FORMAL_DIR)/$${name}_proof.log"; exit 1; }; \
+	    grep -h 'summary: Elapsed clock time\|DONE' $(FORMAL_DIR)/$${name}_proof.log; \
+	done
+	@echo "mutant-proofs: every proof passed"
+
+mutant-proofs-bad: formal-generated
+	@for run in $(FORMAL_CONTROLS); do \
+	    name=$${run%%:*}; task=$${run##*:}; \
+	    $(FORMAL_SBY) -d $(FORMAL_DIR)/$${name}_$${task} formal/$${name}.sby $${task} \
+	        > $(FORMAL_DIR)/$${name}_$${task}.log 2>&1 \
+	        || { echo "mutant-proofs-bad: $$name $$task did not fail, see $(FORMAL_DIR)/$${name}_$${task}.log"; exit 1; }; \
+	    grep -h 'failed assertion\|DONE' $(FORMAL_DIR)/$${name}_$${task}.log; \
+	done
+	@echo "mutant-proofs-bad: every control failed"
