@@ -25,9 +25,18 @@ def fail(message):
 # cell latches ENA | SE while CLK is low and passes CLK while it is latched
 # high, so the register takes D at exactly the rising clock edges where
 # ENA | SE is high just before the edge, which is what the $dffe does.
-source, target, top_name = sys.argv[1:4]
+source, target = sys.argv[1:3]
 with open(source) as handle:
     netlist = json.load(handle)
+
+# The top module is named on the command line or else marked by hierarchy
+if len(sys.argv) > 3:
+    top_name = sys.argv[3]
+else:
+    tops = [name for name, module in netlist["modules"].items() if "top" in module["attributes"]]
+    if len(tops) != 1:
+        fail(f"{len(tops)} modules are marked as top, one is expected")
+    top_name = tops[0]
 
 top = netlist["modules"][top_name]
 cells = top["cells"]

@@ -8,10 +8,13 @@
 # change an output, and that run must end in FAIL.
 
 FORMAL_DIR      = build/formal
-FORMAL_PROOFS   = live_environment m091_err_ram1_wen m102_sym_ram1_wen m109_valid_pipe_reset
+FORMAL_PROOFS   = live_environment:proof m091_err_ram1_wen:proof m102_sym_ram1_wen:proof \
+                  m109_valid_pipe_reset:window m109_valid_pipe_reset:slicer \
+                  m109_valid_pipe_reset:final m109_valid_pipe_reset:terms
 FORMAL_CONTROLS = live_environment:control m091_err_ram1_wen:control \
                   m091_err_ram1_wen:control_outputs m102_sym_ram1_wen:control \
-                  m109_valid_pipe_reset:control
+                  m109_valid_pipe_reset:control m109_valid_pipe_reset:slicer_control \
+                  m109_valid_pipe_reset:final_control m109_valid_pipe_reset:terms_control
 FORMAL_SBY      = nice -n 10 sby -f
 
 .PHONY: mutant-proofs mutant-proofs-bad formal-generated
@@ -20,11 +23,12 @@ formal-generated:
 	python3 formal/generate.py --rtl rtl --out $(FORMAL_DIR)/generated
 
 mutant-proofs: formal-generated
-	@for name in $(FORMAL_PROOFS); do \
-	    $(FORMAL_SBY) -d $(FORMAL_DIR)/$${name}_proof formal/$${name}.sby proof \
-	        > $(FORMAL_DIR)/$${name}_proof.log 2>&1 \
-	        || { echo "mutant-proofs: $$name did not pass, see $(FORMAL_DIR)/$${name}_proof.log"; exit 1; }; \
-	    grep -h 'summary: Elapsed clock time\|DONE' $(FORMAL_DIR)/$${name}_proof.log; \
+	@for run in $(FORMAL_PROOFS); do \
+	    name=$${run%%:*}; task=$${run##*:}; \
+	    $(FORMAL_SBY) -d $(FORMAL_DIR)/$${name}_$${task} formal/$${name}.sby $${task} \
+	        > $(FORMAL_DIR)/$${name}_$${task}.log 2>&1 \
+	        || { echo "mutant-proofs: $$name $$task did not pass, see $(FORMAL_DIR)/$${name}_$${task}.log"; exit 1; }; \
+	    grep -h 'summary: Elapsed clock time\|DONE' $(FORMAL_DIR)/$${name}_$${task}.log; \
 	done
 	@echo "mutant-proofs: every proof passed"
 
