@@ -796,31 +796,63 @@ Instance           x (um)       Orientation  Pins face
 12.3 Units and pins
 -------------------
 
-The units are placed by thirds of the width, following the data from west
-to east, as listed in the following table. The register file and the APB
-halves of both crossings sit at the south edge next to the APB pins, and the
-core copy of the configuration sits in the west third beside its users.
+No region or fence holds the units, so global placement sets their
+positions from the netlist's connections, the pins and the macros. Flat
+synthesis keeps a unit's instance name only on its registers, clock gates
+and tie cells, so the position of a unit is taken from those cells.
 
-============  =============  ================================================
-Third         x (um)         Units
-============  =============  ================================================
-West          0 to 57.3      Input stage, energy window, slicer, pilot grid
-Middle        57.3 to 114.7  Product terms, window sums, solver
-East          114.7 to 172   Final derotator and output registers
-============  =============  ================================================
+Most of the input stage is placed at the west edge beside the input pins,
+and the final derotator fills the east end beside the output pins. Between
+them the units do not follow the data from west to east. The product terms
+occupy the north-west, up to and under the error macros. The slicer is
+placed north of the solver in the middle and east of the die. The energy
+window spreads over the west and middle, mostly south of the product terms,
+and the window sums sit between the product terms and the solver at
+mid-height. The register file, both clock-domain crossings and the pilot
+grid sit near the south edge around the APB pins.
 
-The pin placement is given in the following table.
+The positions in the final database of the closure run (commit 7e84c43,
+runs/closure.rst) are listed in the following table, as given by
+``make unit-report``. Coordinates are in um from the die's south-west
+corner. The box spans the 10th to the 90th percentile of the cell centres
+in each direction, and the centroid is their mean. The unnamed logic and
+the buffers that the flow adds (100,395 cells) belong to no unit, and the
+macros are given in section 12.2. The layout picture of that run colours
+the registers by unit, with a key below the die.
 
-====================================================================  =====  ======  ==============================
-Pins                                                                  Edge   Layers  Position
-====================================================================  =====  ======  ==============================
-``in_*``                                                              west   M4, M6  centred
-``out_*``                                                             east   M4, M6  centred
-``apb_*``                                                             south  M5      near x = 57 um, between the
-                                                                                     configuration's users and the
-                                                                                     status sources
-``clk``, ``rst_n``, ``pclk``, ``presetn``, ``test_mode``, ``scan_*``  south  M5      rest of the edge
-====================================================================  =====  ======  ==============================
+=====================  ======  ==========  ===============  ==============  ==============
+Unit                   Cells   Area um^2   x, 10% to 90%    y, 10% to 90%   Centroid x, y
+=====================  ======  ==========  ===============  ==============  ==============
+``u_input_stage``      197     71.8        2.3 to 85.5      3.9 to 76.3     27.7, 49.4
+``u_energy_window``    1,898   691.6       13.1 to 141.3    12.0 to 93.6    60.5, 51.3
+``u_slicer``           3,528   1,283.1     63.5 to 178.6    29.8 to 123.5   134.3, 79.4
+``u_pilot_grid``       69      25.0        42.4 to 91.1     10.1 to 30.9    57.4, 23.9
+``u_terms``            2,874   1,047.2     24.5 to 113.7    20.4 to 128.1   70.0, 91.3
+``u_window_sums``      352     128.3       41.4 to 108.7    50.6 to 71.7    69.5, 58.5
+``u_solver``           3,471   1,263.5     79.7 to 186.4    29.3 to 65.5    129.1, 46.4
+``u_final_derotator``  1,850   673.9       125.0 to 224.7   13.6 to 110.0   183.2, 54.0
+``u_regfile``          633     226.6       51.5 to 93.9     5.8 to 17.7     71.1, 11.8
+``u_cfg_cross``        265     96.5        47.0 to 88.9     6.1 to 23.4     67.8, 18.0
+``u_status_cross``     119     43.3        78.8 to 105.1    4.5 to 18.0     93.8, 10.1
+``u_core_reset_sync``  5       0.9         115.4 to 117.3   1.8 to 2.0      116.4, 1.9
+``u_apb_reset_sync``   5       0.9         68.9 to 70.4     1.2 to 1.8      69.7, 1.5
+=====================  ======  ==========  ===============  ==============  ==============
+
+The pin stage places each group in a span of its edge centred on a
+position derived from the die, with the pins at least 0.384 um apart. The
+spans in the same database are given in the following table.
+
+=====================================  =====  ======  =================================================
+Pins                                   Edge   Layers  Position
+=====================================  =====  ======  =================================================
+``in_*``                               west   M4, M6  y = 63.5 to 79.2 um, centred on the edge
+``out_*``                              east   M4, M6  y = 61.6 to 81.2 um, centred on the edge
+``apb_*``, ``presetn``                 south  M5      x = 54.3 to 91.9 um, centred at 0.32 of the width
+``pclk``                               south  M5      x = 95.1 um, 22 um east of the APB centre
+``clk``                                south  M5      x = 114.3 um, the middle of the edge
+``rst_n``, ``test_mode``, ``scan_en``  south  M5      x = 117.6 to 118.4 um, 4 um east of ``clk``
+``scan_in*``, ``scan_out*``            south  M5      x = 148.3 to 160.2 um, near 0.68 of the width
+=====================================  =====  ======  =================================================
 
 13 Power and routing
 ====================
@@ -872,9 +904,13 @@ free from edge to edge.
 
 The global router sees the reserve directly, as obstructions, so its M7
 capacity is not reduced again. The grid's via stacks take a further share f
-of the M7 tracks (22.3% as built), which leaves 2/3 - f of all tracks to the
-block's signals. The plan's reduction r = 1 - (2/3 - f) / (1 - f) applies
-only to a router that does not see the reserve, and is not used.
+of the M7 tracks, which leaves 2/3 - f of all tracks to the block's signals.
+In the final database of the last signed-off run (commit 3f28569), 363 of
+the 3,571 tracks carry a grid shape somewhere in the block, so f is 10.2%.
+Within a region the grid takes 3.0% to 5.8% of the tracks over the logic
+(6 of 156 in most) and at most 26.3% (41 of 156) over the macros. The plan's
+reduction r = 1 - (2/3 - f) / (1 - f) applies only to a router that does not
+see the reserve, and is not used.
 
 The routed database is checked by a per-region report of M7 track use. The
 core is divided into regions of 10 x 10 um from its south-west corner, the

@@ -34,6 +34,7 @@ is the global router's.
    first route       sign-off, FAIL  +16.8     0         -6.1      0         6      15,834       first_route.rst
    clean checkout    sign-off, FAIL  +7.5      0         +3.3      0         0      16,179       full_signoff.rst
    ECO on that       sign-off, PASS  +7.5      0         +3.3      0         0      16,181       full_signoff.rst
+   closure           sign-off, PASS  +7.5      0         +9.4      0         0      16,185       closure.rst
    ================  ==============  ========  ========  ========  ========  =====  ===========  ====================
 
 WNS and TNS are in ps, and a dash marks a figure that the run did not
