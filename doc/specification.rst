@@ -499,9 +499,11 @@ numbers differ by an odd number, so they always fall in different macros.
 --------------------
 
 The block has two clocks, asynchronous to each other, and two modes. In
-``func`` both ``test_mode`` and ``scan_en`` are 0. In ``shift`` both are 1,
-and ``rst_n`` and ``presetn`` are held inactive. The clocks are listed in the
-following table.
+``func`` both ``test_mode`` and ``scan_en`` are 0. In ``shift``
+``test_mode`` is 1 and ``rst_n`` and ``presetn`` are held inactive, while
+``scan_en`` is timed from its port to every scan flip-flop and clock gate
+against the shift clocks, with the 5 ns budget of the other static inputs.
+The clocks are listed in the following table.
 
 ============  ========  ==========  ==========  =================  ================
 Clock         Port      func        shift       Setup uncertainty  Hold uncertainty
@@ -989,11 +991,20 @@ Check                                 Passes when                               
 Scan flush                            A pattern shifts through every chain in   ``make signoff``
                                       ``shift`` and arrives intact
 Four-state reset simulation (Icarus)  No output but ``scan_out`` is unknown     ``make signoff``
-                                      after both resets at minimum length
+                                      after both resets at minimum length,
+                                      with clock gates that give no edge
+                                      before their enable is known
 Vt mix                                SLVT at most 32% of cells (13.2)          ``make signoff``
 Outline and utilization               Section 12.1 holds on the final layout    ``make signoff``
 M7 report                             Section 13.3 holds on the routed          ``make signoff``
                                       database
+Unit report                           Every unit has placed cells, and every    ``make signoff``
+                                      unit name is known (12.3)
+Hand-off views                        LEF, SDC and Liberty agree with the       ``make signoff``
+                                      database and a flat timing (views
+                                      check)
+Mutant proofs                         Each surviving mutant changes no output   ``make
+                                      (SBY)                                     mutant-proofs``
 Floorplan and scan settings           Utilization, keep-outs, pin sides,        CI
                                       macro orientation, chains and routing
                                       layers as in sections 11 to 13, on the

@@ -164,27 +164,25 @@ Both rounds routed to zero violations. The hold margin is below the
 
 The flow's figures and sign-off's are compared in the following table, in
 ps, before (the run of commit 3f28569) and after (this run). Before, the
-flow's last repair was at global route, and its per-mode figures are from
-flow-timing with the SDC read ahead of the SPEF.
+flow's last repair was at global route, and its func figures are from
+flow-timing with the SDC read ahead of the SPEF. Shift mode was not timed
+by the flow before, and a dash marks it.
 
 .. table::
 
-   ============================  ==========  ==========  ==========  ==========
-   Figure                        Flow,       Sign-off,   Flow,       Sign-off,
-                                 before      before      after       after
-   ============================  ==========  ==========  ==========  ==========
-   Last repair, SS setup         -0.9        +7.5        +7.5        +7.5
-   Last repair, FF hold          +14.9       +3.3        +10.0       +9.4
-   func, SS, setup / hold        +7.5/+9.9   +7.5/+9.9   +7.5/+13.1  +7.5/+13.1
-   func, TT, setup / hold        +229.5/6.6  +223.5/6.6  +223.8/11.7 +223.8/11.7
-   func, FF, setup / hold        +270.1/3.3  +269.1/3.3  +269.0/9.4  +269.0/9.4
-   shift, SS, setup / hold       --          +4,010/9.9  +2,703.9/   +2,703.9/
-                                                         13.1        13.1
-   shift, TT, setup / hold       --          +4,289/6.6  +3,144.3/   +3,144.3/
-                                                         11.7        11.7
-   shift, FF, setup / hold       --          +4,449/3.3  +3,400.0/   +3,400.0/
-                                                         9.4         9.4
-   ============================  ==========  ==========  ==========  ==========
+   ==========================  ===============  ===============  ==================  ==================
+   Figure                      Flow, before     Sign-off,        Flow, after         Sign-off, after
+                                                before
+   ==========================  ===============  ===============  ==================  ==================
+   Last repair, SS setup       -0.9             +7.5             +7.5                +7.5
+   Last repair, FF hold        +14.9            +3.3             +10.0               +9.4
+   func, SS, setup / hold      +7.5 / +9.9      +7.5 / +9.9      +7.5 / +13.1        +7.5 / +13.1
+   func, TT, setup / hold      +229.5 / +6.6    +223.5 / +6.6    +223.8 / +11.7      +223.8 / +11.7
+   func, FF, setup / hold      +270.1 / +3.3    +269.1 / +3.3    +269.0 / +9.4       +269.0 / +9.4
+   shift, SS, setup / hold     --               +4,010 / +9.9    +2,703.9 / +13.1    +2,703.9 / +13.1
+   shift, TT, setup / hold     --               +4,289 / +6.6    +3,144.3 / +11.7    +3,144.3 / +11.7
+   shift, FF, setup / hold     --               +4,449 / +3.3    +3,400.0 / +9.4     +3,400.0 / +9.4
+   ==========================  ===============  ===============  ==================  ==================
 
 After the fix the flow's last repair lies within 0.6 ps of sign-off, and
 its per-mode figures equal sign-off's to 0.1 ps at every corner. The shift

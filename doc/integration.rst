@@ -1,0 +1,508 @@
+.. ============================================================================
+.. integration.rst: Tramore-CPR integration notes
+.. ============================================================================
+
+==============================
+Tramore-CPR integration notes
+==============================
+
+1 Block
+=======
+
+Tramore-CPR is one slice of the carrier phase recovery, a flat ASAP7 block
+with the top module ``tramore_cpr``. It takes four symbols a cycle from the
+equalizer on its west edge and delivers the derotated symbols and the gain
+of each block to the demapper on its east edge. It is configured over APB3
+on its south edge. The die is 228.528 x 142.830 um (32,641 um^2) with the
+origin at its south-west corner, and every coordinate in this document is
+in that frame. The six register files stand in one row along the north
+edge, which carries no pins.
+
+Signals are routed on M1 to M7 and the supply on M8 and M9. A third of the
+M7 tracks is left free from the south edge to the north edge for the
+chip's own routes (section 9). The function and the crossings are given
+in the specification (Tramore-CPR carrier phase and gain tracker), and the
+ports and registers in Tramore-CPR ports and registers.
+
+Figures measured on the layout are those of the sign-off run of release
+1.0 (commit 29b4e96, Release 1.0, section 2), and each names it.
+
+2 Pins
+======
+
+2.1 Edges and layers
+--------------------
+
+The pins are placed by edge following the data flow, as listed in the
+following table. Positions are the pin's centre line, y on the west and
+east edges and x on the south edge, and each range holds its pins at the
+pitch given without a gap. Within a range the bits are in no index order.
+The abstract LEF gives the exact place of every pin.
+
+========  ===============================================  ====  =====  ======================  ==========
+Edge      Ports                                            Pins  Layer  Range (um)              Pitch (um)
+========  ===============================================  ====  =====  ======================  ==========
+West      ``in_data``, 42 of the bits                      42    M4     y = 63.468 to 79.212    0.384
+West      ``in_data``, the other 22 bits, ``in_pilot``,    27    M6     y = 66.576 to 76.560    0.384
+          ``in_valid``
+East      ``out_data``, 13 of the bits, ``out_gain``,      34    M4     y = 65.004 to 77.676    0.384
+          ``out_pilot``, ``out_valid``
+East      ``out_data``, the other 51 bits, ``out_block``   52    M6     y = 61.584 to 81.168    0.384
+South     ``apb_pwdata[31:8]``                             24    M5     x = 54.252 to 63.084    0.384
+South     ``apb_paddr``, ``apb_psel``, ``apb_penable``,    58    M5     x = 69.996 to 91.884    0.384
+          ``apb_pwrite``, ``apb_pwdata[7:0]``,
+          ``apb_prdata``, ``apb_pready``,
+          ``apb_pslverr``, ``presetn``
+South     ``pclk``                                         1     M5     x = 95.129
+South     ``clk``                                          1     M5     x = 114.264
+South     ``test_mode``, ``scan_en``, ``rst_n``            3     M5     x = 117.612 to 118.380  0.384
+South     ``scan_out``                                     16    M5     x = 148.332 to 154.092  0.384
+South     ``scan_in``                                      16    M5     x = 154.476 to 160.236  0.384
+North     none
+========  ===============================================  ====  =====  ======================  ==========
+
+The M4 and M5 pins are 0.024 um wide and reach 0.084 um into the die, and
+the M6 pins are 0.032 um wide and reach 0.069 um. The two clock pins reach
+0.4 um into the die, and they are the only pins off the block's routing
+tracks. The centre of ``clk`` lies 0.012 um east of an M5 track and that of
+``pclk`` 0.019 um west of one, so the chip's wire joins either of them off
+its track.
+
+2.2 Track alignment
+-------------------
+
+The block's routing tracks start from its origin as listed in the
+following table. The chip's tracks meet the block's where the block's
+origin lies on a multiple of 0.192 um in x and y (the common pitch of M4
+to M7) from a chip track origin with the same offsets.
+
+=====  ==========  =============  ==========
+Layer  Direction   First (um)     Pitch (um)
+=====  ==========  =============  ==========
+M4     horizontal  y = 0.012      0.048
+M5     vertical    x = 0.012      0.048
+M6     horizontal  y = 0.016      0.064
+M7     vertical    x = 0.016      0.064
+M8     horizontal  y = 0.116      0.080
+M9     vertical    x = 0.116      0.080
+=====  ==========  =============  ==========
+
+3 Port timing
+=============
+
+3.1 Budgets
+-----------
+
+Each port group takes a share of its clock period outside the block, given
+as an input or output delay in the following table. A budget is counted
+from the clock edge as it reaches the block's registers on average, and
+the register whose clock arrives nearest the mean at every corner serves
+as the reference of each port path. The minimum delay of every port is 0.
+
+===========================================  ============  ======================  ===================
+Ports                                        Clock         ``func`` (max)          ``shift`` (max)
+===========================================  ============  ======================  ===================
+``in_valid``, ``in_data``, ``in_pilot``      ``core_clk``  376 ps input            5 ns input
+``out_*``                                    ``core_clk``  423 ps output           5 ns output
+``apb_*`` inputs                             ``apb_clk``   2.75 ns input           5 ns input
+``apb_prdata``, ``apb_pready``,              ``apb_clk``   2.75 ns output          5 ns output
+``apb_pslverr``
+``scan_in[14:0]``                            ``core_clk``  470.5 ps input          5 ns input
+``scan_out[14:0]``                           ``core_clk``  470.5 ps output         5 ns output
+``scan_in[15]``                              ``apb_clk``   2.5 ns input            5 ns input
+``scan_out[15]``                             ``apb_clk``   2.5 ns output           5 ns output
+``rst_n``                                    ``core_clk``  470.5 ps input          held 1
+``presetn``                                  ``apb_clk``   2.5 ns input            held 1
+``scan_en``                                  ``core_clk``  held 0                  5 ns input, to the
+                                                                                   flip-flops of both
+                                                                                   clocks
+``test_mode``                                ``core_clk``  held 0                  held 1
+===========================================  ============  ======================  ===================
+
+The budgets leave the block the rest of each period after the setup
+uncertainty. An input path on ``core_clk`` has 941 - 376 - 28 = 537 ps
+from the pin to the setup of its first register, an output path
+941 - 423 - 28 = 490 ps from its register's clock to the pin, and an APB
+path 5000 - 2750 - 150 = 2,100 ps either way. Every output of the
+``out_*`` and ``apb_*`` groups comes from a register, every input of the
+``in_*`` and ``apb_*`` groups ends at one, and no port path passes through
+a register file.
+
+``rst_n`` and ``presetn`` are asynchronous. Their path inside the block to
+the reset synchronizer is bounded by one period of their own clock,
+counted from the clock edge, and hold is not checked on it. Where the chip
+needs beat 0 on a known cycle, it releases ``rst_n`` from a register on
+``core_clk`` within the budget of the table, so that the pin changes away
+from a rising edge (section 5.2).
+
+3.2 Clock arrival
+-----------------
+
+The chip balances its clock tree against the block's own insertion delay,
+so that the block's registers see each edge at the same time as the
+registers at the far end of each port path. In the sign-off run of
+release 1.0 the mean ``core_clk`` arrival at the block's registers was
+252 ps after the ``clk`` pin at SS, the skew 78.2 ps, and the port
+registers lay within 41.5 ps of the mean, against a limit of 47 ps (5% of
+the core period).
+
+3.3 Drivers and loads
+---------------------
+
+The budgets assume that every input is driven by ``BUFx4_ASAP7_75t_R`` and
+every output is loaded with 3 fF. The Liberty views are written without
+the driver, so the chip times its own driver and load at each pin with
+them.
+
+3.4 Margins
+-----------
+
+The slacks of the extracted final layout in the sign-off run of release
+1.0 are given in the following table, with 5% OCV and the port budgets of
+section 3.1.
+
+=========  ======  ===============  ===============
+Mode       Corner  Setup slack      Hold slack
+=========  ======  ===============  ===============
+``func``   SS      +7.5 ps          +13.1 ps
+``func``   TT      +223.8 ps        +11.7 ps
+``func``   FF      +269.0 ps        +9.4 ps
+``shift``  SS      +2,703.9 ps      +13.1 ps
+``shift``  FF      +3,400.0 ps      +9.4 ps
+=========  ======  ===============  ===============
+
+The block's hold margin is repaired to about 10 ps on the extracted
+wires, which leaves room for the few ps that a chip's flat timing reads
+worse than the block alone.
+
+4 Clocks
+========
+
+The block has two clocks, which are asynchronous to each other, and two
+modes. They are listed in the following table.
+
+============  ========  ==========  ==========  =================  ================
+Clock         Port      ``func``    ``shift``   Setup uncertainty  Hold uncertainty
+============  ========  ==========  ==========  =================  ================
+``core_clk``  ``clk``   941 ps      10 ns       28 ps              8 ps
+``apb_clk``   ``pclk``  5 ns        10 ns       150 ps             8 ps
+============  ========  ==========  ==========  =================  ================
+
+The core period is set by the symbol rate, four symbols a cycle at
+4.25 GBd. The two clocks need no phase relation, and the chip must not
+time paths between them. Every signal between them passes one of
+two crossings inside the block. The configuration crossing carries the
+applied copy of the configuration from ``pclk`` to the core, and the
+status crossing carries the fitted coefficients, the slip count and LOAD
+back. Each is a four-phase handshake whose request and acknowledge pass a
+two-flop synchronizer, while the data, frozen during the transfer, is
+bounded to one core period (941 ps) with clock latency ignored. A status
+round trip takes about 24 ns (specification, section 10.4).
+
+Both clocks must run while either reset is asserted, because every
+register but those of the two reset synchronizers takes a synchronous
+reset.
+
+5 Resets
+========
+
+5.1 Lengths and effects
+-----------------------
+
+Each reset is asserted asynchronously and released through a two-stage
+synchronizer in its own domain. The minimum lengths, counted in rising
+edges of the domain's own clock with the pin low, and the effect of each
+reset are given in the following table.
+
+=============  ==================  ==============================================  =====================================
+Reset          Minimum length      Returns to reset values                         Keeps
+=============  ==================  ==============================================  =====================================
+``rst_n``      32 ``clk`` edges    The core's pipelines, window, sums, frame,      Register file contents, the status
+                                   coefficients (fit index 0xFFFF), pilot grid     snapshot, every APB register and the
+                                   and slip count, block counter, core copy of     applied copy
+                                   the configuration, LOAD, the core side of
+                                   both handshakes
+``presetn``    8 ``pclk`` edges    Staging registers, CTRL, status copies, the     Everything in the core, which runs
+                                   APB side of both handshakes, and the applied    on with the configuration it holds
+                                   copy from the fourth edge
+=============  ==================  ==============================================  =====================================
+
+A reset must last one handshake round trip of 4 x T_core + 4 x T_apb,
+23.8 ns at the periods of section 4 (specification, section 9.5). The
+lengths in the table cover it at those periods. With a slower clock on
+either side the round trip grows, and a reset must still cover it. The
+two resets may be asserted and released in any order and may overlap.
+
+5.2 Release
+-----------
+
+Beat 0 is the beat on the input pins at the third rising edge of ``clk``
+after ``rst_n`` rises, when ``rst_n`` changes away from a rising edge.
+Beats before it are ignored, and every ``out_*`` pin is 0 from the first
+rising edge in the reset until the output of beat 0. ``apb_pready`` is 0
+during the APB reset and until the second rising edge of ``pclk`` after
+``presetn`` rises, so the first access completes at the third edge at the
+earliest. No port accepts a transfer while the logic behind it is in reset.
+
+6 Configuration
+===============
+
+The core runs on its default configuration after the core reset and loads
+a new one at a block boundary, while the traffic goes on. A configuration
+is brought up in this order:
+
+1. Start both clocks, assert both resets for at least their minimum
+   lengths, and release them in either order.
+2. Write the staging registers ENERGY_SCALE, PILOT_SPACING, WEIGHT[0] to
+   WEIGHT[2] and RELIABILITY[0] to RELIABILITY[31], in any order.
+   WINDOW_TAPS is 5, so the window has three weights.
+3. Write 1 to CTRL.APPLY.
+4. Read CTRL.APPLY until it reads 0, then read LOAD until its load count
+   LOAD[31:24] has advanced. LOAD[23:0] then holds the block b from which
+   the core uses the new configuration.
+
+Every setting of one apply reaches the core together. The output of block
+b appears 8b + 209 cycles after beat 0. A staging write after step 3 waits
+for the next apply, and a second write of 1 to CTRL.APPLY during a
+transfer is queued. After both resets the core requests the applied copy
+by itself, and the load that answers it is counted in LOAD like any
+other. The default values and the outcome of every access that meets
+another are given in Tramore-CPR ports and registers (sections 2, 3
+and 5).
+
+The fitted THETA, KAPPA and GAIN can be read at any time. The fit index
+in their upper half tells which fit a value belongs to, and it advances in
+steps of about three or four between reads, because a status transfer
+takes longer than one fit.
+
+7 Latency and throughput
+========================
+
+The block takes four symbols on every ``clk`` cycle and never stalls, so it
+has no ready signal. ``in_valid`` may be low in any cycle, and an invalid
+beat is carried as zero data. Every beat, valid or not, appears on the
+output pins exactly 209 cycles after it was on the input pins (196.7 ns at
+941 ps), against a limit of 300. ``out_valid`` and ``out_pilot`` follow
+the input's flags, ``out_block`` marks the first beat of each block of 8,
+and ``out_gain`` holds that block's gain for its 8 beats. The fit covers
+the last 256 beats, so for the first 256 beats after the core reset it
+rests on a partly filled window.
+
+8 Scan
+======
+
+8.1 Chains
+----------
+
+Scan inserts 16 chains from ``scan_in[i]`` to ``scan_out[i]``, listed in
+the following table. No chain mixes clocks, so none needs a lockup latch.
+
+=========  ============  ===============================  ============
+Chains     Clock         Contents                         Flip-flops
+=========  ============  ===============================  ============
+0 to 14    ``core_clk``  Every core scan flip-flop        971 or 972
+15         ``apb_clk``   Every APB scan flip-flop         601
+=========  ============  ===============================  ============
+
+The four flip-flops of the two reset synchronizers are the only ones left
+out. The core chains set the shift time, about 9.7 us at 10 ns.
+
+8.2 Use of test_mode and scan_en
+--------------------------------
+
+In ``func`` both ``test_mode`` and ``scan_en`` are held at 0. A chain is
+shifted with ``test_mode`` held at 1 throughout, ``scan_en`` at 1 and both
+resets held inactive, on both clocks at 10 ns. Every clock gate opens on
+``scan_en``, so gated banks shift as well. ``test_mode`` bypasses the reset
+synchronizers, so that in test each domain's reset follows its pin.
+
+``scan_en`` is timed in ``shift`` against both shift clocks with its port
+budget of 5 ns, which covers its tree to every scan flip-flop and clock
+gate, and the change from shift to capture is checked at the shift
+period. No faster capture is constrained. In the sign-off run of release
+1.0 the worst ``shift`` path at SS was from ``scan_en``, with a setup slack
+of +2,703.9 ps, its worst hold slack at FF was +14.9 ps, and a pattern
+passed intact through every chain of the final netlist.
+
+9 Routing over the block
+========================
+
+9.1 M7 reserve
+--------------
+
+The chip may route north to south over the block on the reserved M7
+tracks only. The M7 tracks lie at x = 0.016 + 0.064 k um for k = 0 to
+3,570. The die is divided into periods of 9.6 um (150 tracks) from its west
+edge, and the first 50 tracks of each period are reserved, which makes
+1,200 tracks in 24 stripes, 33.6% of the M7 tracks. Stripe s holds the
+tracks k = 150 s to 150 s + 49, with centres from x = 9.6 s + 0.016 to
+9.6 s + 3.152 um, and is free from y = 0 to 142.830 um. The centres of the
+stripes are given in the following table.
+
+======  ==================  ======  ==================  ======  ==================
+Stripe  Centres x (um)      Stripe  Centres x (um)      Stripe  Centres x (um)
+======  ==================  ======  ==================  ======  ==================
+0       0.016 to 3.152      8       76.816 to 79.952    16      153.616 to 156.752
+1       9.616 to 12.752     9       86.416 to 89.552    17      163.216 to 166.352
+2       19.216 to 22.352    10      96.016 to 99.152    18      172.816 to 175.952
+3       28.816 to 31.952    11      105.616 to 108.752  19      182.416 to 185.552
+4       38.416 to 41.552    12      115.216 to 118.352  20      192.016 to 195.152
+5       48.016 to 51.152    13      124.816 to 127.952  21      201.616 to 204.752
+6       57.616 to 60.752    14      134.416 to 137.552  22      211.216 to 214.352
+7       67.216 to 70.352    15      144.016 to 147.152  23      220.816 to 223.952
+======  ==================  ======  ==================  ======  ==================
+
+A chip wire on a reserved track is 0.032 um wide, centred on the track,
+and runs straight across. It cannot change track over the block, because
+M6 below belongs to the block and M8 above carries the supply. The block's
+own M7 shapes keep their spacing to wires on the reserved tracks. In the
+routed database of release 1.0 no shape of the block lay on a reserved
+track, and the busiest 10 x 10 um region used 28.0% of its M7 tracks,
+against a limit of two-thirds (runs/m7_report.rst).
+
+9.2 Keep-outs
+-------------
+
+The block is a hard boundary over its whole die. M1 to M6 belong to the
+block and are closed to the chip. M7 is open on the reserved tracks alone.
+M8 carries the straps over the register files and the pads of the via
+stacks under every M9 strap, and M9 carries the block's supply pins, so
+the chip routes no signal on M8 or M9 over the block. The chip's wires
+reach the signal pins at the die edge on the pin's own layer.
+
+10 Power
+========
+
+10.1 Supply pins
+----------------
+
+The block's supply pins are its M9 straps, 0.8 um wide and one pair in
+every 9.6 um period from the die's west edge, as listed in the following
+table. Every strap covers y = 1.07 to 141.76 um.
+
+=====  ======  ===========  ===========================================
+Net    Layer   Straps       Left edges (um)
+=====  ======  ===========  ===========================================
+VDD    M9      24           x = 5.3 + 9.6 n, n = 0 to 23 (5.3 to 226.1)
+VSS    M9      23           x = 6.7 + 9.6 n, n = 0 to 22 (6.7 to 217.9)
+=====  ======  ===========  ===========================================
+
+The last period has no VSS strap, because it would cross the core's east
+edge. The straps sit after the reserved M7 tracks of their period, so the
+via stacks below them stay off the reserve. The M1 and M2 rails of every
+row climb to the M9 straps in via stacks, and each register file's M4
+supply pins reach them through M5 straps over the macro and M8 straps
+across it.
+
+The chip's grid must connect to every strap of both nets, on M9 at the
+north and south ends of the straps or from above through V9. The drop
+figure of section 10.2 takes every strap as held at the supply along its
+whole length, so a strap fed at fewer points adds drop that is the
+chip's.
+
+10.2 IR-drop share
+------------------
+
+The static IR drop within the block is limited to 3% of the supply on each
+rail (18.9 mV at 0.63 V), from the M9 pins to the cells. The drop of the
+chip's own grid up to the M9 pins is counted apart, and the two add, so
+the chip's drop to the pins must fit in what its own limit leaves after
+the block's 3%. In the sign-off run of release 1.0 the worse rail
+dropped 1.53% (10.7 mV) with the workload's activity and 4 mW added for
+each register file, an estimate because of the register files' views
+(section 11).
+
+10.3 Power
+----------
+
+The block drew 124.6 mW at TT with the workload's activity in the sign-off
+run of release 1.0, of which 59.3 mW is the register files' estimate.
+
+11 Estimates
+============
+
+The register files are ``fakeregfile_128x64`` macros with a typical-only
+Liberty view and no layout in the kit, so the figures that rest on them
+are estimates, as listed in the following table.
+
+======================  =================================================================
+Figure                  Basis
+======================  =================================================================
+Timing through a        Typical view at every corner, with a 10% derate in place of 5%
+register file
+Power                   59.3 mW of the 124.6 mW, from the typical view with 4 mW added
+                        for each macro, in the sign-off run of release 1.0
+Static IR drop          The same power, so the 1.53% of the same run
+======================  =================================================================
+
+The port budgets of section 3 do not depend on these views, because no
+port path passes through a register file.
+
+12 Known weaknesses
+===================
+
+The weaknesses that matter to the chip are listed below.
+
+- Hold at FF has 9.4 ps of margin after extraction in the sign-off run of
+  release 1.0, 0.6 ps short of the 10 ps that the ECO repairs to.
+- The Liberty views carry only the late clock-to-output of each output.
+  A chip's hold check at the block's outputs would count up to 74 ps at
+  SS (41 ps at FF) more margin than the block's early timing gives, so
+  the chip's hold at those ports must be checked on flat timing or with
+  that margin held back. Their setup and hold figures already include
+  the 5% OCV, and the chip must not derate them again.
+- The register files have a typical-only view, so the timing through
+  them, their power and the IR drop are estimates (section 11).
+- The abstract LEF carries no obstruction on M8 and M9, while the grid
+  has about 11,700 small M8 via pads under the M9 straps that are neither
+  pins nor obstructions. The chip must route no signal on M8 or M9 over
+  the block. The LEF has no antenna data.
+- The views check holds the Liberty's setup, hold and clock-to-output to
+  the block's flat timing. ``write_timing_model`` leaves out the timing
+  derates, so those figures are set from the derated flat timing of the
+  same session, and the check then compares them with a second, separate
+  timing run. The ``rst_n`` and ``presetn`` arcs keep the tool's figure
+  without OCV, and the clock-to-output table is exact only at the 3 fF
+  load of the budgets.
+- The DRC deck ran on 69 of the die's 345 windows, drawn by its default
+  seed, so faults may stand in windows that were not drawn. ASAP7 has no
+  LVS deck, so LVS traced the GDS's metal to the cells' pins and
+  extracted no device.
+- The block is about twice the planned size, 105,000 cells at every window
+  length, so the die is 228.528 x 142.830 um and not the planned
+  172 x 108 um.
+- The bench does not reach the test-mode side of the reset synchronizer,
+  so the reset bypass used in scan test is not simulated.
+- The fitted kappa of the workload run is held to 15% of its true value,
+  because the 8-bit input quantizes the phase of the inner 16QAM points
+  and biases the fit.
+
+13 Hand-off views
+=================
+
+``make views`` writes the hand-off views of the final layout into
+``build/views``, as listed in the following table, and ``make views-check``
+checks them.
+
+==================================  ====================================================================
+File                                Contents
+==================================  ====================================================================
+``tramore_cpr.gds``                 Layout of the final database. The six register file cells are
+                                    empty, because the kit has no layout for them.
+``tramore_cpr.lef``                 Abstract of the block. The supply pins are the M9 straps and the
+                                    M8 straps over the register files. M1 to M6 are closed whole and
+                                    M7 except on the reserved tracks.
+``tramore_cpr_SS.lib``,             Timing model of the ``func`` mode at SS, TT and FF from the
+``tramore_cpr_TT.lib``,             extracted layout, without input drivers. Each carries a note that
+``tramore_cpr_FF.lib``              arcs through a register file are estimates.
+``tramore_cpr.v``                   Final netlist without physical cells
+``tramore_cpr_physical.v``          Final netlist with the tap, fill and decap cells and the supply
+                                    connections
+``tramore_cpr_SS.spef``,            Parasitics of the final layout. The kit has one set of extraction
+``tramore_cpr_TT.spef``,            rules, so the three files are the same.
+``tramore_cpr_FF.spef``
+``tramore_cpr_func.sdc``,           Constraints of each mode, stand-alone, with every budget's
+``tramore_cpr_shift.sdc``           reference register given by name
+``model.tar.gz``                    Bit-exact reference model
+``signoff.json``                    Verdict and figures of the sign-off run that judged the layout
+==================================  ====================================================================
