@@ -35,6 +35,7 @@ is the global router's.
    clean checkout    sign-off, FAIL  +7.5      0         +3.3      0         0      16,179       full_signoff.rst
    ECO on that       sign-off, PASS  +7.5      0         +3.3      0         0      16,181       full_signoff.rst
    closure           sign-off, PASS  +7.5      0         +9.4      0         0      16,185       closure.rst
+   release 1.0       sign-off, PASS  +7.5      0         +9.4      0         0      16,185       release.rst
    ================  ==============  ========  ========  ========  ========  =====  ===========  ====================
 
 WNS and TNS are in ps, and a dash marks a figure that the run did not
