@@ -12,7 +12,8 @@ VIEWS_ENV      = DATABASE=$(FLOW_DIR)/final.odb VIEWS_DIR=$(VIEWS_DIR) PLATFORM_
 STA           ?= sta -threads $(THREADS) -exit -no_init
 
 VIEWS = $(VIEWS_BASE).gds $(VIEWS_BASE).lef $(VIEWS_BASE).v $(VIEWS_BASE)_physical.v \
-        $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_BASE)_$(corner).spef $(VIEWS_BASE)_$(corner).lib) \
+        $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_BASE)_$(corner).spef \
+            $(VIEWS_BASE)_$(corner)_early.lib $(VIEWS_BASE)_$(corner)_late.lib) \
         $(foreach mode,$(VIEWS_MODES),$(VIEWS_BASE)_$(mode).sdc) \
         $(VIEWS_DIR)/model.tar.gz $(VIEWS_DIR)/signoff.json
 
@@ -65,9 +66,11 @@ $(VIEWS_BASE)_%.sdc: constraints/%.sdc $(SDC_FILES) views/sdc.tcl views/load.tcl
 # Timing models
 # ------------------------------------------------------------------------------
 
-# One session a corner, with only that corner's libraries loaded
-$(VIEWS_BASE)_%.lib: $(VIEWS_BASE)_func.sdc $(VIEWS_BASE)_%.spef views/liberty.tcl views/load.tcl
-	$(VIEWS_ENV) CORNER=$* MODE_SDC=$< OUTPUT=$@ $(OPENROAD) views/liberty.tcl 2>&1 | tee $(VIEWS_LOGS)/liberty_$*.log
+# One session a corner, with only that corner's libraries loaded, writes
+# both views of the corner.
+$(VIEWS_BASE)_%_early.lib $(VIEWS_BASE)_%_late.lib: $(VIEWS_BASE)_func.sdc $(VIEWS_BASE)_%.spef views/liberty.tcl views/load.tcl
+	$(VIEWS_ENV) CORNER=$* MODE_SDC=$< EARLY=$(VIEWS_BASE)_$*_early.lib LATE=$(VIEWS_BASE)_$*_late.lib \
+	    $(OPENROAD) views/liberty.tcl 2>&1 | tee $(VIEWS_LOGS)/liberty_$*.log
 
 # ------------------------------------------------------------------------------
 # Model and verdict
@@ -92,7 +95,8 @@ views-check: $(VIEWS)
 	        | tee $(VIEWS_LOGS)/check_sdc_$$mode.log || status=1; \
 	done; \
 	for corner in $(VIEWS_CORNERS); do \
-	    $(VIEWS_ENV) CORNER=$$corner LIBERTY=$(VIEWS_BASE)_$$corner.lib SDC=$(VIEWS_BASE)_func.sdc $(STA) views/check_liberty.tcl 2>&1 \
+	    $(VIEWS_ENV) CORNER=$$corner EARLY=$(VIEWS_BASE)_$${corner}_early.lib LATE=$(VIEWS_BASE)_$${corner}_late.lib \
+	        SDC=$(VIEWS_BASE)_func.sdc $(STA) views/check_liberty.tcl 2>&1 \
 	        | tee $(VIEWS_LOGS)/check_liberty_$$corner.log || status=1; \
 	done; \
 	if [ $$status -ne 0 ]; then echo "views-check: failed"; fi; \
@@ -103,7 +107,7 @@ VIEWS_BAD ?= $(VIEWS_DIR)_bad
 
 views-bad: $(VIEWS)
 	tclsh views/bad.tcl $(VIEWS_BASE) $(VIEWS_BAD) | tee $(VIEWS_LOGS)/bad.log
-	for fault in size pin reserve; do \
+	for fault in size pin reserve pad; do \
 	    ! $(VIEWS_ENV) LEF=$(VIEWS_BAD)/$$fault.lef $(OPENROAD) views/check_lef.tcl 2>&1 | tee $(VIEWS_BAD)/check_$$fault.log || exit 1; \
 	    grep -q "^  FAIL" $(VIEWS_BAD)/check_$$fault.log || exit 1; \
 	done
@@ -111,7 +115,11 @@ views-bad: $(VIEWS)
 	    ! $(VIEWS_ENV) SDC=$(VIEWS_BAD)/$$fault.sdc $(STA) views/check_sdc.tcl 2>&1 | tee $(VIEWS_BAD)/check_$$fault.log || exit 1; \
 	    grep -q "^  FAIL" $(VIEWS_BAD)/check_$$fault.log || exit 1; \
 	done
-	! $(VIEWS_ENV) CORNER=SS LIBERTY=$(VIEWS_BAD)/SS.lib SDC=$(VIEWS_BASE)_func.sdc $(STA) views/check_liberty.tcl 2>&1 \
-	    | tee $(VIEWS_BAD)/check_liberty.log
-	grep -q "^  FAIL" $(VIEWS_BAD)/check_liberty.log
+	! $(VIEWS_ENV) CORNER=SS EARLY=$(VIEWS_BASE)_SS_early.lib LATE=$(VIEWS_BAD)/SS_late.lib \
+	    SDC=$(VIEWS_BASE)_func.sdc $(STA) views/check_liberty.tcl 2>&1 | tee $(VIEWS_BAD)/check_late.log
+	grep -q "^  FAIL  SS late  setup" $(VIEWS_BAD)/check_late.log
+	grep -q "^  FAIL  SS late  recovery" $(VIEWS_BAD)/check_late.log
+	! $(VIEWS_ENV) CORNER=SS EARLY=$(VIEWS_BAD)/SS_early.lib LATE=$(VIEWS_BASE)_SS_late.lib \
+	    SDC=$(VIEWS_BASE)_func.sdc $(STA) views/check_liberty.tcl 2>&1 | tee $(VIEWS_BAD)/check_early.log
+	grep -q "^  FAIL  SS early clock_to_output" $(VIEWS_BAD)/check_early.log
 	@echo "views-bad: the views check failed on every faulty copy"

@@ -48,6 +48,13 @@ regexp {LAYER M7 ;\n\s+RECT ([0-9.]+) } $lef whole x1
 set widened [string map [list "RECT $x1 " [format "RECT %.3f " [expr {$x1 - 0.064}]]] $whole]
 spill $bad_dir/reserve.lef [string map [list $whole $widened] $lef]
 
+# The obstruction over one M8 via pad taken out
+set obstructions [string first "\n  OBS\n" $lef]
+if {$obstructions < 0 || ![regexp -indices -start $obstructions {\n      LAYER M8 ;\n(\s+RECT [^\n]+\n)} $lef -> pad]} {
+    error "bad.tcl: no M8 obstruction to take out"
+}
+spill $bad_dir/pad.lef [string replace $lef {*}$pad ""]
+
 # ------------------------------------------------------------------------------
 # Constraints
 # ------------------------------------------------------------------------------
@@ -67,8 +74,18 @@ spill $bad_dir/sourced.sdc "source /opt/signoff/sdc.tcl\n$sdc"
 # Timing model
 # ------------------------------------------------------------------------------
 
-# The setup of in_valid 10 ps larger at SS
-set lib [slurp ${base}_SS.lib]
-regexp {pin\("in_valid"\).*?timing_type : setup_rising;\s*rise_constraint\(scalar\) \{\s*values\("([-0-9.]+)"\)} $lib whole value
-set raised [string map [list "values(\"$value\")" [format "values(\"%.5f\")" [expr {$value + 10.0}]]] $whole]
-spill $bad_dir/SS.lib [string map [list $whole $raised] $lib]
+# The setup of in_valid and the recovery of rst_n 10 ps larger at SS
+set late [slurp ${base}_SS_late.lib]
+set lib $late
+set pattern {pin\("PIN"\).*?timing_type : TYPE;\s*rise_constraint\(scalar\) \{\s*values\("([-0-9.]+)"\)}
+foreach {pin type} {in_valid setup_rising rst_n recovery_rising} {
+    if {![regexp [string map [list PIN $pin TYPE $type] $pattern] $lib whole value]} {
+        error "bad.tcl: no $type arc on $pin"
+    }
+    set raised [string map [list "values(\"$value\")" [format "values(\"%.5f\")" [expr {$value + 10.0}]]] $whole]
+    set lib [string map [list $whole $raised] $lib]
+}
+spill $bad_dir/SS_late.lib $lib
+
+# The late view in place of the early one at SS
+spill $bad_dir/SS_early.lib [change early {^library \((\S+)_late\)} $late {library (\1_early)}]

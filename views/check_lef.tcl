@@ -2,6 +2,7 @@
 # check_lef.tcl: abstract against the final database
 # ==============================================================================
 
+source [file join [file dirname [info script]] load.tcl]
 read_db $::env(DATABASE)
 
 set block  [ord::get_db_block]
@@ -172,6 +173,145 @@ for {set index 0} {$index < [llength $tracks]} {incr index} {
 }
 result [expr {$covered == 0}] "$covered M7 shapes on the $reserved reserved tracks"
 result [expr {$uncovered == 0}] "$uncovered of the [expr {[llength $tracks] - $reserved}] other M7 tracks not obstructed from edge to edge"
+
+# ------------------------------------------------------------------------------
+# M8 and M9
+# ------------------------------------------------------------------------------
+
+# Every M8 and M9 shape of the database, supply and signal wires and the
+# cut enclosures of their vias, must lie under the LEF's pins and
+# obstructions on its layer. Each obstruction must also lie on the block's
+# own metal, so that the chip's straps are not kept off more than that.
+set block_upper [upper_metal_shapes $block]
+
+# Cell and macro masters come from their own LEFs, which reach M4 at most.
+# A master with M8 or M9 geometry would need its placed shapes here too.
+set tall_masters {}
+foreach lib [[ord::get_db] getLibs] {
+    if {$lib eq [$master getLib]} {
+        continue
+    }
+    foreach cell [$lib getMasters] {
+        set boxes [$cell getObstructions]
+        foreach mterm [$cell getMTerms] {
+            foreach mpin [$mterm getMPins] {
+                lappend boxes {*}[$mpin getGeometry]
+            }
+        }
+        foreach box $boxes {
+            if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] in {M8 M9}} {
+                lappend tall_masters [$cell getName]
+                break
+            }
+        }
+    }
+}
+result [expr {![llength $tall_masters]}] "[llength $tall_masters] cell masters with M8 or M9 geometry: [lrange $tall_masters 0 4]"
+
+set lef_upper {}
+set lef_obstructions {}
+foreach box [$master getObstructions] {
+    if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] in {M8 M9}} {
+        lappend lef_obstructions [shape $box]
+    }
+}
+foreach mterm [$master getMTerms] {
+    foreach item [lef_shapes $mterm] {
+        if {[lindex $item 0] in {M8 M9}} {
+            lappend lef_upper $item
+        }
+    }
+}
+lappend lef_upper {*}$lef_obstructions
+
+# Rectangles are filed by the 10 um bins that they touch. A shape is
+# covered when nothing is left of it after the rectangles of its bins are
+# cut away.
+set bin [expr {10 * $dbu}]
+proc bins {shape} {
+    lassign $shape layer x1 y1 x2 y2
+    set keys {}
+    for {set i [expr {$x1 / $::bin}]} {$i <= $x2 / $::bin} {incr i} {
+        for {set j [expr {$y1 / $::bin}]} {$j <= $y2 / $::bin} {incr j} {
+            lappend keys [list $layer $i $j]
+        }
+    }
+    return $keys
+}
+
+proc make_index {shapes} {
+    set index {}
+    foreach shape $shapes {
+        foreach key [bins $shape] {
+            dict lappend index $key $shape
+        }
+    }
+    return $index
+}
+
+proc cut {pieces other} {
+    lassign $other - ox1 oy1 ox2 oy2
+    set left {}
+    foreach piece $pieces {
+        lassign $piece x1 y1 x2 y2
+        if {$ox1 >= $x2 || $ox2 <= $x1 || $oy1 >= $y2 || $oy2 <= $y1} {
+            lappend left $piece
+            continue
+        }
+        if {$oy1 > $y1} { lappend left [list $x1 $y1 $x2 $oy1] }
+        if {$oy2 < $y2} { lappend left [list $x1 $oy2 $x2 $y2] }
+        set low  [expr {max($y1, $oy1)}]
+        set high [expr {min($y2, $oy2)}]
+        if {$ox1 > $x1} { lappend left [list $x1 $low $ox1 $high] }
+        if {$ox2 < $x2} { lappend left [list $ox2 $low $x2 $high] }
+    }
+    return $left
+}
+
+proc uncovered {shapes index} {
+    set found {}
+    foreach shape $shapes {
+        set others {}
+        foreach key [bins $shape] {
+            if {[dict exists $index $key]} {
+                lappend others {*}[dict get $index $key]
+            }
+        }
+        set pieces [list [lrange $shape 1 end]]
+        foreach other [lsort -unique $others] {
+            set pieces [cut $pieces $other]
+            if {![llength $pieces]} {
+                break
+            }
+        }
+        if {[llength $pieces]} {
+            lappend found $shape
+        }
+    }
+    return $found
+}
+
+proc show {shape} {
+    lassign $shape layer x1 y1 x2 y2
+    return "$layer ([um $x1] [um $y1]) ([um $x2] [um $y2])"
+}
+
+foreach name {M8 M9} {
+    set shapes [lsearch -all -inline -index 0 $block_upper $name]
+    set outside [uncovered $shapes [make_index $lef_upper]]
+    result [expr {[llength $shapes] && ![llength $outside]}] \
+        "[llength $outside] of the [llength $shapes] $name shapes of the database outside the LEF's pins and obstructions"
+    foreach shape [lrange $outside 0 4] {
+        puts "        [show $shape]"
+    }
+}
+
+set floating [uncovered $lef_obstructions [make_index $block_upper]]
+result [expr {![llength $floating]}] \
+    "[llength $floating] of the [llength $lef_obstructions] M8 and M9 obstructions not on the block's metal"
+foreach shape [lrange $floating 0 4] {
+    puts "        [show $shape]"
+}
 
 # ------------------------------------------------------------------------------
 # Lower layers

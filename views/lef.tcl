@@ -5,6 +5,7 @@
 # OpenROAD's write_abstract_lef -bloat_occupied_layers covers every used
 # layer with one rectangle, M7 included, and gives the supply pins on M9
 # alone. The abstract is therefore written here from the database.
+source [file join [file dirname [info script]] load.tcl]
 read_db $::env(DATABASE)
 
 set block  [ord::get_db_block]
@@ -81,6 +82,7 @@ proc pin_shapes {bterm} {
 }
 
 set lines {}
+set pin_rects {}
 foreach bterm [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getBTerms]] {
     set use [$bterm getSigType]
     if {$use ni {POWER GROUND CLOCK ANALOG}} {
@@ -96,8 +98,73 @@ foreach bterm [lsort -command {apply {{a b} {string compare [$a getName] [$b get
             set layer $name
         }
         lappend lines [rect $x1 $y1 $x2 $y2]
+        if {$name in {M8 M9}} {
+            lappend pin_rects [list $name $x1 $y1 $x2 $y2]
+        }
     }
     lappend lines "    END" "  END [$bterm getName]"
+}
+
+# ------------------------------------------------------------------------------
+# M8 and M9 outside the pins
+# ------------------------------------------------------------------------------
+
+# The via stacks under the M9 straps leave pads and fill on M8, and the
+# chip's own M8 and M9 straps must keep their spacing to them. Every M8 and
+# M9 shape that no pin shape contains becomes an obstruction, and a shape
+# inside another one is dropped.
+set upper_shapes [upper_metal_shapes $block]
+
+# Rectangles are filed by the 10 um bins that they touch.
+set bin [expr {10 * $dbu}]
+proc file_rect {index_name shape} {
+    upvar $index_name index
+    lassign $shape layer x1 y1 x2 y2
+    for {set i [expr {$x1 / $::bin}]} {$i <= $x2 / $::bin} {incr i} {
+        for {set j [expr {$y1 / $::bin}]} {$j <= $y2 / $::bin} {incr j} {
+            dict lappend index [list $layer $i $j] $shape
+        }
+    }
+}
+
+proc inside {index shape} {
+    lassign $shape layer x1 y1 x2 y2
+    set key [list $layer [expr {$x1 / $::bin}] [expr {$y1 / $::bin}]]
+    if {![dict exists $index $key]} {
+        return 0
+    }
+    foreach other [dict get $index $key] {
+        lassign $other - ox1 oy1 ox2 oy2
+        if {$ox1 <= $x1 && $oy1 <= $y1 && $ox2 >= $x2 && $oy2 >= $y2} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# Larger shapes are taken first, so that a pad inside the fill around it
+# is dropped.
+set index {}
+foreach shape $pin_rects {
+    file_rect index $shape
+}
+set by_area {}
+foreach shape $upper_shapes {
+    lassign $shape layer x1 y1 x2 y2
+    lappend by_area [list [expr {($x2 - $x1) * ($y2 - $y1)}] $shape]
+}
+set upper_kept {}
+foreach item [lsort -integer -decreasing -index 0 $by_area] {
+    set shape [lindex $item 1]
+    if {![inside $index $shape]} {
+        file_rect index $shape
+        lappend upper_kept $shape
+    }
+}
+set upper_kept [lsort -index 0 [lsort -integer -index 2 [lsort -integer -index 1 $upper_kept]]]
+foreach name {M8 M9} {
+    puts [format "%s: %d supply and signal shapes, %d obstructions" $name \
+              [llength [lsearch -all -index 0 $upper_shapes $name]] [llength [lsearch -all -index 0 $upper_kept $name]]]
 }
 
 # ------------------------------------------------------------------------------
@@ -105,7 +172,7 @@ foreach bterm [lsort -command {apply {{a b} {string compare [$a getName] [$b get
 # ------------------------------------------------------------------------------
 
 # M1 to M6 are covered whole, pins included, as in OpenROAD's own abstracts.
-# M8 and M9 carry only the supply pins.
+# M8 and M9 carry the supply pins and the shapes around them.
 lappend lines "  OBS"
 foreach name {M1 M2 M3 M4 M5 M6} {
     lappend lines "      LAYER $name ;" [rect [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
@@ -113,6 +180,15 @@ foreach name {M1 M2 M3 M4 M5 M6} {
 lappend lines "      LAYER M7 ;"
 foreach stripe $m7_blocked {
     lappend lines [rect {*}$stripe]
+}
+set layer ""
+foreach shape $upper_kept {
+    lassign $shape name x1 y1 x2 y2
+    if {$name ne $layer} {
+        lappend lines "      LAYER $name ;"
+        set layer $name
+    }
+    lappend lines [rect $x1 $y1 $x2 $y2]
 }
 lappend lines "  END"
 
