@@ -20,7 +20,7 @@ NETLIST   ?= $(SYNTH_OUT)
 OPENROAD   = openroad -threads $(THREADS) -exit -no_init
 SDC_FILES  = $(sort $(wildcard constraints/*.sdc))
 
-.PHONY: all synth floorplan macros pins taps scan grid global_place place ci-flow check-floorplan early clean-flow FORCE
+.PHONY: all synth floorplan macros pins taps scan grid spares global_place place ci-flow check-floorplan early clean-flow FORCE
 
 all: place
 
@@ -76,7 +76,8 @@ $(eval $(call stage,4_pins,$(FLOW_DIR)/3_macros.odb,pins))
 $(eval $(call stage,5_taps,$(FLOW_DIR)/4_pins.odb,taps))
 $(eval $(call stage,6_scan,$(FLOW_DIR)/5_taps.odb,scan))
 $(eval $(call stage,7_grid,$(FLOW_DIR)/6_scan.odb,grid))
-$(eval $(call stage,8_global_place,$(FLOW_DIR)/7_grid.odb,global_place,$(SDC_FILES)))
+$(eval $(call stage,7_spares,$(FLOW_DIR)/7_grid.odb,spares,flow/spare_plan.tcl))
+$(eval $(call stage,8_global_place,$(FLOW_DIR)/7_spares.odb,global_place,$(SDC_FILES)))
 $(eval $(call stage,9_place,$(FLOW_DIR)/8_global_place.odb,detail_place,$(SDC_FILES)))
 
 floorplan:    $(FLOW_DIR)/2_floorplan.odb
@@ -85,6 +86,7 @@ pins:         $(FLOW_DIR)/4_pins.odb
 taps:         $(FLOW_DIR)/5_taps.odb
 scan:         $(FLOW_DIR)/6_scan.odb
 grid:         $(FLOW_DIR)/7_grid.odb
+spares:       $(FLOW_DIR)/7_spares.odb
 global_place: $(FLOW_DIR)/8_global_place.odb
 place:        $(FLOW_DIR)/9_place.odb
 
@@ -166,7 +168,7 @@ STREAM_CELLS  = $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220
 $(eval $(call stage,10_cts,$(FLOW_DIR)/9_place.odb,cts,$(SDC_FILES) flow/back_end.mk))
 $(eval $(call stage,11_global_route,$(FLOW_DIR)/10_cts.odb,global_route,$(SDC_FILES) flow/back_end.mk))
 $(eval $(call stage,12_route,$(FLOW_DIR)/11_global_route.odb,detail_route,$(SDC_FILES) flow/back_end.mk))
-$(eval $(call stage,13_eco,$(FLOW_DIR)/12_route.odb,eco,$(SDC_FILES) flow/back_end.mk flow/extract.tcl))
+$(eval $(call stage,13_eco,$(FLOW_DIR)/12_route.odb,eco,$(SDC_FILES) flow/back_end.mk flow/extract.tcl flow/vt_recovery.tcl))
 $(eval $(call stage,final,$(FLOW_DIR)/13_eco.odb,finish,$(SDC_FILES) flow/back_end.mk))
 
 .PHONY: cts global_route route eco final m7-report
@@ -206,7 +208,7 @@ include flow/views.mk
 # Project checks
 # ------------------------------------------------------------------------------
 
-.PHONY: layout-checks flow-timing worst-paths picture unit-report scan-flush bad-inputs signoff
+.PHONY: layout-checks flow-timing power-report worst-paths picture unit-report scan-flush spare-table spare-check bad-inputs signoff
 
 layout-checks: $(FLOW_DIR)/final.odb
 	INPUT=$< STARTING=$(FLOW_DIR)/6_scan.odb $(OPENROAD) scripts/layout_checks.tcl 2>&1 \
@@ -221,6 +223,13 @@ flow-timing: $(FLOW_DIR)/final.odb
 	        grep "^flow timing" $(FLOW_DIR)/logs/flow_timing_$${mode}_$${corner#* }.log || exit 1; \
 	    done; \
 	done | tee $(FLOW_DIR)/reports/flow_timing.rpt
+
+# Sign-off power by group, role and unit, and the leakage at SS, 100 C
+power-report: $(FLOW_DIR)/final.odb
+	python3 scripts/power_breakdown.py build/signoff/$(DESIGN_NAME)/report.json \
+	    build/signoff/$(DESIGN_NAME)/power/instances.tsv | tee $(FLOW_DIR)/reports/power.rpt
+	INPUT=$< CORNERS="slow SS" $(OPENROAD) scripts/leakage.tcl > $(FLOW_DIR)/logs/leakage.log 2>&1
+	grep "^leakage at SS" $(FLOW_DIR)/logs/leakage.log | tee -a $(FLOW_DIR)/reports/power.rpt
 
 # Worst setup path at SS and hold path at FF of sign-off, in each mode
 worst-paths:
@@ -239,6 +248,13 @@ m7-report: $(FLOW_DIR)/final.odb
 scan-flush: $(FLOW_DIR)/final.odb
 	bash tests/scan_flush/run.sh $(FLOW_DIR)/final.v build/scan_flush 2>&1 | tee $(FLOW_DIR)/logs/scan_flush.log
 
+# Spare-cell locations as placed, and the final layout held to them
+spare-table: $(FLOW_DIR)/7_spares.odb
+	INPUT=$< OUTPUT=doc/spare_cells.csv $(OPENROAD) scripts/spare_table.tcl
+
+spare-check: $(FLOW_DIR)/final.odb
+	INPUT=$< TABLE=doc/spare_cells.csv $(OPENROAD) scripts/spare_check.tcl 2>&1 | tee $(FLOW_DIR)/logs/spare_check.log
+
 # Each project check must fail on a faulty copy of its input.
 BAD_DIR = build/bad
 
@@ -249,6 +265,13 @@ bad-inputs: $(FLOW_DIR)/final.odb
 	    | tee $(BAD_DIR)/layout_checks.log
 	! INPUT=$(BAD_DIR)/bad.odb $(OPENROAD) scripts/m7_report.tcl 2>&1 | tee $(BAD_DIR)/m7_report.log
 	! INPUT=$(BAD_DIR)/bad.odb $(OPENROAD) scripts/unit_report.tcl 2>&1 | tee $(BAD_DIR)/unit_report.log
+	! INPUT=$(BAD_DIR)/bad.odb TABLE=doc/spare_cells.csv $(OPENROAD) scripts/spare_check.tcl 2>&1 \
+	    | tee $(BAD_DIR)/spare_check.log
+	grep -q "^spare_check: FAIL, [0-9]* faults" $(BAD_DIR)/spare_check.log
+	grep -v "^clk" build/signoff/$(DESIGN_NAME)/power/instances.tsv > $(BAD_DIR)/instances.tsv
+	! python3 scripts/power_breakdown.py build/signoff/$(DESIGN_NAME)/report.json $(BAD_DIR)/instances.tsv \
+	    > $(BAD_DIR)/power_breakdown.log 2>&1
+	grep -q "^FAIL clock" $(BAD_DIR)/power_breakdown.log
 	bash tests/scan_flush/break_check.sh $(FLOW_DIR)/final.v $(BAD_DIR)/scan_flush 2>&1 \
 	    | tee $(BAD_DIR)/scan_flush.log
 	bash tests/fourstate/break_check.sh rtl $(BAD_DIR)/fourstate 2>&1 \
@@ -269,7 +292,7 @@ signoff:
 	status=0; \
 	signoff run signoff/tramore_cpr.toml -j $(SIGNOFF_JOBS) --record 2>&1 | tee $(FLOW_DIR)/logs/signoff.log \
 	    || status=1; \
-	for check in flow-timing worst-paths picture layout-checks m7-report unit-report scan-flush fourstate views-check bad-inputs; do \
+	for check in flow-timing power-report worst-paths picture layout-checks m7-report unit-report spare-check scan-flush fourstate views-check bad-inputs; do \
 	    $(MAKE) $$check || { echo "make signoff: $$check failed"; status=1; }; \
 	done; \
 	exit $$status

@@ -304,8 +304,9 @@ Chains     Clock         Contents                         Flip-flops
 15         ``apb_clk``   Every APB scan flip-flop         601
 =========  ============  ===============================  ============
 
-The four flip-flops of the two reset synchronizers are the only ones left
-out. The core chains set the shift time, about 9.7 us at 10 ns.
+The four flip-flops of the two reset synchronizers and the 132 spare
+flip-flops (section 14) are left out. The core chains set the shift time,
+about 9.7 us at 10 ns.
 
 8.2 Use of test_mode and scan_en
 --------------------------------
@@ -367,8 +368,11 @@ The block is a hard boundary over its whole die. M1 to M6 belong to the
 block and are closed to the chip. M7 is open on the reserved tracks alone.
 M8 carries the straps over the register files and the pads of the via
 stacks under every M9 strap, and M9 carries the block's supply pins, so
-the chip routes no signal on M8 or M9 over the block. The chip's wires
-reach the signal pins at the die edge on the pin's own layer.
+the chip routes no signal on M8 or M9 over the block. The abstract LEF
+gives every M8 and M9 shape that is not part of a supply pin as an
+obstruction, so that the chip's own M8 and M9 straps keep their spacing to
+the pads. The chip's wires reach the signal pins at the die edge on the
+pin's own layer.
 
 10 Power
 ========
@@ -445,25 +449,14 @@ The weaknesses that matter to the chip are listed below.
 
 - Hold at FF has 9.4 ps of margin after extraction in the sign-off run of
   release 1.0, 0.6 ps short of the 10 ps that the ECO repairs to.
-- The Liberty views carry only the late clock-to-output of each output.
-  A chip's hold check at the block's outputs would count up to 74 ps at
-  SS (41 ps at FF) more margin than the block's early timing gives, so
-  the chip's hold at those ports must be checked on flat timing or with
-  that margin held back. Their setup and hold figures already include
-  the 5% OCV, and the chip must not derate them again.
 - The register files have a typical-only view, so the timing through
   them, their power and the IR drop are estimates (section 11).
-- The abstract LEF carries no obstruction on M8 and M9, while the grid
-  has about 11,700 small M8 via pads under the M9 straps that are neither
-  pins nor obstructions. The chip must route no signal on M8 or M9 over
-  the block. The LEF has no antenna data.
-- The views check holds the Liberty's setup, hold and clock-to-output to
-  the block's flat timing. ``write_timing_model`` leaves out the timing
-  derates, so those figures are set from the derated flat timing of the
-  same session, and the check then compares them with a second, separate
-  timing run. The ``rst_n`` and ``presetn`` arcs keep the tool's figure
-  without OCV, and the clock-to-output table is exact only at the 3 fF
-  load of the budgets.
+- The abstract LEF has no antenna data.
+- ``write_timing_model`` leaves out the timing derates, so every check
+  and clock-to-output figure of the Liberty views is set from the derated
+  flat timing of the same session, and the views check compares them with
+  a second, separate timing run (section 13.2). The clock-to-output
+  tables are exact only at the 3 fF load of the budgets.
 - The DRC deck ran on 69 of the die's 345 windows, drawn by its default
   seed, so faults may stand in windows that were not drawn. ASAP7 has no
   LVS deck, so LVS traced the GDS's metal to the cells' pins and
@@ -480,6 +473,9 @@ The weaknesses that matter to the chip are listed below.
 13 Hand-off views
 =================
 
+13.1 Files
+----------
+
 ``make views`` writes the hand-off views of the final layout into
 ``build/views``, as listed in the following table, and ``make views-check``
 checks them.
@@ -491,10 +487,14 @@ File                                Contents
                                     empty, because the kit has no layout for them.
 ``tramore_cpr.lef``                 Abstract of the block. The supply pins are the M9 straps and the
                                     M8 straps over the register files. M1 to M6 are closed whole and
-                                    M7 except on the reserved tracks.
-``tramore_cpr_SS.lib``,             Timing model of the ``func`` mode at SS, TT and FF from the
-``tramore_cpr_TT.lib``,             extracted layout, without input drivers. Each carries a note that
-``tramore_cpr_FF.lib``              arcs through a register file are estimates.
+                                    M7 except on the reserved tracks. Every other M8 and M9 shape lies
+                                    under an obstruction.
+``tramore_cpr_SS_late.lib``,        Late timing model of the ``func`` mode at SS, TT and FF from the
+``tramore_cpr_TT_late.lib``,        extracted layout, without input drivers (section 13.2)
+``tramore_cpr_FF_late.lib``
+``tramore_cpr_SS_early.lib``,       Early timing model of the same mode and corners (section 13.2)
+``tramore_cpr_TT_early.lib``,
+``tramore_cpr_FF_early.lib``
 ``tramore_cpr.v``                   Final netlist without physical cells
 ``tramore_cpr_physical.v``          Final netlist with the tap, fill and decap cells and the supply
                                     connections
@@ -506,3 +506,170 @@ File                                Contents
 ``model.tar.gz``                    Bit-exact reference model
 ``signoff.json``                    Verdict and figures of the sign-off run that judged the layout
 ==================================  ====================================================================
+
+The M8 and M9 obstructions are the fill and via pads of the stacks under
+the M9 straps, 11,493 rectangles on M8 in the views of release 1.0's
+layout. Every M9 shape lies within a supply pin, so M9 has none.
+
+13.2 Timing models
+------------------
+
+Each corner has a late and an early view, both written in one session
+with only that corner's libraries loaded. The chip reads the two views of
+one corner as a pair, the late view with ``read_liberty -max`` and the
+early view with ``read_liberty -min``. OpenSTA then takes each check from
+the view of its own side, as listed in the following table.
+
+=========================================  =====  =====================  ===========
+Check at the chip                          View   Liberty arc            Block paths
+=========================================  =====  =====================  ===========
+Setup at the block's inputs                late   ``setup_rising``       max
+Hold at the block's inputs                 early  ``hold_rising``        min
+Recovery at ``rst_n`` and ``presetn``      late   ``recovery_rising``    max
+Removal at ``rst_n`` and ``presetn``       early  ``removal_rising``     min
+Setup at registers fed by the outputs      late   ``rising_edge``        max
+Hold at registers fed by the outputs       early  ``rising_edge``        min
+=========================================  =====  =====================  ===========
+
+Both views carry the same arcs and the same setup, hold, recovery and
+removal figures, so that OpenSTA can pair them, and they differ in the
+clock-to-output tables alone. Every figure is taken from the block's own
+timing with the 5% OCV of sign-off (10% through the register files), so
+the chip must not derate the block's arcs again. Each clock-to-output
+table keeps the tool's slope with load and is moved to the block's own
+arrival at the 3 fF load of the budgets. Arcs through a register file rest
+on its typical-only view and are estimates, which each file notes.
+
+The block's own constraints bound the path of each reset pin by one period
+and check no hold on it (section 3.1). The views are written without those
+two exceptions, so that each reset pin carries its recovery and removal
+against its own clock, and the chip can check that a release reaches the
+pin away from the clock edge (section 5.2). The figures of the views of
+release 1.0's layout are given in the following table, with the
+clock-to-output at 3 fF.
+
+======  ================  ================  =================  ===========================  ===========================
+Corner  Late clock-to-    Early clock-to-   Late above early   ``rst_n`` recovery,          ``presetn`` recovery,
+        output (ps)       output (ps)       (ps)               removal (ps)                 removal (ps)
+======  ================  ================  =================  ===========================  ===========================
+SS      340.7 to 568.1    288.5 to 495.1    51.3 to 73.9       -195.2, 242.8                -167.3, 205.6
+TT      244.1 to 401.5    208.1 to 351.2    35.6 to 52.5       -152.9, 189.4                -127.8, 154.7
+FF      189.4 to 322.6    162.8 to 281.8    26.4 to 41.1       -127.2, 156.7                -105.8, 128.9
+======  ================  ================  =================  ===========================  ===========================
+
+13.3 Views check
+----------------
+
+``make views-check`` compares each view with the final database and with
+the block's flat timing, corner by corner. Every setup and recovery figure
+of both views must lie within 5 ps of the block's max paths and every hold
+and removal figure within 5 ps of its min paths. The late clock-to-output
+is held to the max arrival and the early one to the min arrival. The
+abstract must leave no M8 or M9 shape of the database outside its pins and
+obstructions, and it may put no M8 or M9 obstruction where the block has
+no metal. ``make views-bad`` runs the checks on faulty copies, each of
+which must fail. Among them are a late view at SS with the setup of
+``in_valid`` and the recovery of ``rst_n`` 10 ps larger, the late view at
+SS in place of the early one, and an abstract with the obstruction of one
+M8 pad taken out.
+
+14 Spare cells
+==============
+
+14.1 Groups
+-----------
+
+The block carries spare cells in its base layers, so that a later change of
+the function can be made in the metal layers alone. They stand in 132
+groups, and every group holds the 13 cells listed in the following table,
+abutted in one row from the west in the order given.
+
+===========  ========================  ====  =========================================
+Suffix       Cell                      Vt    Purpose
+===========  ========================  ====  =========================================
+``tie``      ``TIELOx1_ASAP7_75t_L``   LVT   Holds the group's tie net low
+``inv_a``    ``INVx1_ASAP7_75t_L``     LVT   Inverter
+``inv_b``    ``INVx2_ASAP7_75t_L``     LVT   Inverter of double strength
+``buf_a``    ``BUFx2_ASAP7_75t_L``     LVT   Buffer
+``nand2``    ``NAND2x1_ASAP7_75t_L``   LVT   Two-input NAND
+``nor2``     ``NOR2x1_ASAP7_75t_L``    LVT   Two-input NOR
+``aoi21``    ``AOI21x1_ASAP7_75t_L``   LVT   AND-OR-invert
+``oai21``    ``OAI21x1_ASAP7_75t_L``   LVT   OR-AND-invert
+``mux_and``  ``AO22x1_ASAP7_75t_L``    LVT   Two-input multiplexer with ``mux_inv``
+``mux_inv``  ``INVx1_ASAP7_75t_L``     LVT   Select inverter of the multiplexer
+``flop``     ``DFFHQNx1_ASAP7_75t_L``  LVT   Flip-flop without scan
+``inv_s``    ``INVx2_ASAP7_75t_SL``    SLVT  Inverter for a path near the core period
+``buf_s``    ``BUFx4_ASAP7_75t_SL``    SLVT  Buffer for a path near the core period
+===========  ========================  ====  =========================================
+
+The library has no two-input multiplexer, so ``mux_and`` and ``mux_inv``
+form one. The select drives A1 of ``mux_and`` and the input of
+``mux_inv``, whose output drives B1, and the two data inputs go to A2
+(select high) and B2 (select low). Most cells are LVT. The SLVT inverter
+and buffer serve a change on a path that must still meet the core clock at
+SS.
+
+A group is 4.644 um wide and one row (0.270 um) high, 1.254 um^2. The 132
+groups take 165.5 um^2, 1.1% of the 15,095 um^2 of standard cells in the
+scan-replaced netlist before placement.
+
+14.2 Grid
+---------
+
+The groups are spread over the standard-cell area in 12 columns and 11
+rows. The grid covers x = 1.080 to 227.448 um and y = 1.080 to 106.144 um,
+which ends 2 um below the register files, at a pitch of 18.864 um in x
+and 9.551 um in y. A group is placed at the free span of a row nearest the
+centre of its grid cell. The groups are placed after the power grid and
+before global placement, with the status FIRM, so that placement, the
+clock tree, routing and the ECO stage leave them in place.
+
+14.3 Names and tie-off
+----------------------
+
+A group is named ``r<row>c<column>``, counted from 00 at the south-west
+corner, and each of its cells ``spare_<group>_<suffix>``. For example,
+``spare_r03c07_nand2`` is the NAND of the group in the fourth row from the
+south and the eighth column from the west.
+
+Every input of a group is on the group's own net ``spare_<group>_tie_low``,
+which its tie cell holds low, and every output is open. The flip-flop's
+clock and data are on the tie net as well, so it never switches and it is
+on no scan chain. The cells and tie nets carry dont_touch in the database,
+to keep timing repair off them, with the exception of the flip-flops,
+because the clock tree builder stops on a dont_touch flip-flop.
+
+14.4 Use in an ECO
+------------------
+
+An ECO takes the cells that it needs from the group nearest the logic it
+changes. Each input that it uses is disconnected from the tie net and
+connected to the design's net, and the output is connected to the net
+that the cell is to drive. Inputs left unused stay on the tie net. Only
+the changed nets are routed again, so the base layers stay as they are.
+OpenDB refuses to connect a pin of a dont_touch cell or net, so the ECO
+clears dont_touch on the cells and tie net that it changes. A flip-flop
+taken into use has its clock pin connected to a clock net like any other
+input, and it stays off the scan chains.
+
+``make spare-check`` holds the final layout to the list of section 14.5.
+It fails when a listed cell is missing or has another master, place,
+orientation or status than FIRM, when an input of a spare is off its own
+group's tie net, when a tie net reaches a pin outside its group, when an
+output drives a net with another pin, and when a cell named ``spare_*``
+is not listed. An ECO therefore renames each spare that it takes into use
+and removes it from the list.
+
+14.5 Locations
+--------------
+
+The location of every group, as placed by the spares stage, is given in
+the following table, which ``make spare-table`` generates from that
+stage's database. x and y give the south-west corner of the group's first
+cell, the orientation is that of its row, and the other cells follow to
+the east, abutted, in the order listed.
+
+.. csv-table::
+   :file: spare_cells.csv
+   :header-rows: 2
+   :widths: 8 8 8 10 66

@@ -43,6 +43,14 @@ export FILL_CELLS = $(foreach vt,L R SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_7
 # ------------------------------------------------------------------------------
 
 # Hold is repaired to 10 ps on the extracted wires, which leaves room for the
-# few ps that a top's flat timing reads worse than the block alone.
-export ECO_HOLD_MARGIN  = 10
-export ECO_SETUP_MARGIN = 5
+# few ps that a top's flat timing reads worse than the block alone. A round
+# after the first repairs hold 2 ps beyond it, since the new cells' nets are
+# timed before they are routed.
+export ECO_HOLD_MARGIN   = 10
+export ECO_SETUP_MARGIN  = 5
+export ECO_HOLD_ESTIMATE = 2
+export ECO_ROUNDS        = 3
+
+# Cells with more setup slack than each threshold (ps) in turn move one
+# threshold-voltage flavor up
+export ECO_VT_THRESHOLDS = 150 80 40 20

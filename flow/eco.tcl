@@ -3,6 +3,7 @@
 # ==============================================================================
 
 source $::env(PROJECT_DIR)/flow/load.tcl
+source $::env(PROJECT_DIR)/flow/vt_recovery.tcl
 load_stage
 
 set block [ord::get_db_block]
@@ -44,25 +45,28 @@ proc read_extracted {database round} {
 # Hold is repaired with margin for a top's flat timing, which reads hold
 # inside a block a few ps worse than the block alone. The nets of every cell
 # that is added, resized or moved lose their wires and are routed again.
-proc repair_round {round} {
+proc footprint {inst} {
+    list [regsub {_(SL|L|R)$} [[$inst getMaster] getName] {}] [$inst getLocation]
+}
+
+proc repair_round {round hold_margin} {
     global block report_dir
     set before {}
     foreach inst [$block getInsts] {
-        dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+        dict set before [$inst getName] [footprint $inst]
     }
 
     global_route -start_incremental
     repair_design
-    repair_timing -hold  -hold_margin  $::env(ECO_HOLD_MARGIN) -setup_margin $::env(ECO_SETUP_MARGIN)
+    repair_timing -hold  -hold_margin  $hold_margin -setup_margin $::env(ECO_SETUP_MARGIN)
     repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100
     detailed_placement
     report_corners "repaired $round"
 
     set touched {}
     foreach inst [$block getInsts] {
-        set now [list [[$inst getMaster] getName] [$inst getLocation]]
         set name [$inst getName]
-        if {[dict exists $before $name] && [dict get $before $name] eq $now} {
+        if {[dict exists $before $name] && [dict get $before $name] eq [footprint $inst]} {
             continue
         }
         foreach iterm [$inst getITerms] {
@@ -94,7 +98,7 @@ proc repair_round {round} {
 }
 
 # ------------------------------------------------------------------------------
-# First round
+# Threshold-voltage recovery
 # ------------------------------------------------------------------------------
 
 read_extracted $::env(INPUT) 1
@@ -102,19 +106,41 @@ report_corners "extracted 1"
 report_check_types -max_slew -max_capacitance -violators > $report_dir/13_eco_electrical_before.rpt
 report_checks -path_delay min -scenes fast -group_path_count 20 -format full_clock_expanded \
     -digits 1 > $report_dir/13_eco_hold_fast_before.rpt
-repair_round 1
+set recovered [vt_recovery $::env(ECO_VT_THRESHOLDS) $::env(ECO_SETUP_MARGIN) $::env(ECO_HOLD_MARGIN)]
+puts "Vt recovery: $recovered cells moved to a higher threshold voltage"
 
 # ------------------------------------------------------------------------------
-# Second round
+# Repair rounds
 # ------------------------------------------------------------------------------
 
-# The new cells' nets are timed without their wires in the first round,
-# which read hold at FF 2.3 ps better than extraction after the route. The
-# second round repairs what the routed wires show.
-set first [file rootname $::env(OUTPUT)]_round1.odb
-write_db $first
-read_extracted $first 2
-report_corners "extracted 2"
-repair_round 2
+# The new cells' nets are timed without their wires in the round that adds
+# them, which read hold at FF up to 2.3 ps better than extraction after the
+# route. Later rounds repair hold with that much to spare, and the rounds go
+# on until the routed wires meet the hold margin with no setup violation.
+# The Vt recovery leaves setup near its own margin, which a round's routing
+# may move by a fraction of a ps either way.
+proc margins_met {} {
+    set setup [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]]
+    set hold  [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene fast] min]]
+    expr {$setup >= 0.0 && $hold >= $::env(ECO_HOLD_MARGIN)}
+}
+
+repair_round 1 $::env(ECO_HOLD_MARGIN)
+set round 1
+while {1} {
+    set repaired [file rootname $::env(OUTPUT)]_round$round.odb
+    write_db $repaired
+    read_extracted $repaired [expr {$round + 1}]
+    report_corners "extracted [expr {$round + 1}]"
+    if {[margins_met]} {
+        break
+    }
+    if {$round == $::env(ECO_ROUNDS)} {
+        puts "ECO: hold margin or setup not met on the routed wires after $round rounds"
+        break
+    }
+    incr round
+    repair_round $round [expr {$::env(ECO_HOLD_MARGIN) + $::env(ECO_HOLD_ESTIMATE)}]
+}
 
 save_stage

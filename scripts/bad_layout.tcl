@@ -4,10 +4,11 @@
 
 # INPUT=DB OUTPUT=DB openroad -exit -no_init scripts/bad_layout.tcl
 #
-# The copy breaks what the layout checks, the M7 report and the unit report
-# guard. Every RVT cell becomes SLVT, the die grows by one site, a supply
-# wire covers reserved and free M7 tracks across one region of 10 um, and
-# the slicer's cells take a name that no unit has.
+# The copy breaks what the layout checks, the M7 report, the unit report and
+# the spare check guard. Every RVT cell becomes SLVT, the die grows by one
+# site, a supply wire covers reserved and free M7 tracks across one region of
+# 10 um, the slicer's cells take a name that no unit has, one spare moves a
+# site east and one spare input leaves its tie net for a design net.
 
 read_db $::env(INPUT)
 set db    [ord::get_db]
@@ -53,5 +54,37 @@ foreach inst [$block getInsts] {
     }
 }
 puts "Slicer cells renamed: $renamed"
+
+# Spare cells
+# dont_touch and FIRM block the edits, so they are lifted on the two spares
+# and the tie net first, and the moved spare is FIRM again afterwards.
+set spare_nands {}
+set flip_flop ""
+foreach inst [$block getInsts] {
+    if {[string match spare_*_nand2 [$inst getName]]} {
+        lappend spare_nands [$inst getName]
+    } elseif {$flip_flop eq "" && [string match SDFH* [[$inst getMaster] getName]]} {
+        set flip_flop $inst
+    }
+}
+if {![llength $spare_nands] || $flip_flop eq ""} {
+    error "bad layout: no spare group or no scan flip-flop to break"
+}
+set spare_group [string range [lindex [lsort $spare_nands] 0] 0 end-6]
+set moved      [$block findInst ${spare_group}_nand2]
+set tapped     [$block findInst ${spare_group}_inv_a]
+set tie        [$block findNet ${spare_group}_tie_low]
+set design_net [[$flip_flop findITerm QN] getNet]
+
+foreach object [list $moved $tapped $tie] {
+    $object setDoNotTouch 0
+}
+lassign [$moved getLocation] x y
+$moved setPlacementStatus PLACED
+$moved setLocation [expr {$x + [$site getWidth]}] $y
+$moved setPlacementStatus FIRM
+[$tapped findITerm A] disconnect
+[$tapped findITerm A] connect $design_net
+puts "Spare [$moved getName] moved one site east, [$tapped getName]/A on [$design_net getName]"
 
 write_db $::env(OUTPUT)

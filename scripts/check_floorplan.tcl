@@ -321,17 +321,20 @@ result [expr {$share + $supply_share <= 1.0}] [format "M7 taken by supply stacks
 # Scan
 # ------------------------------------------------------------------------------
 
+# Spare flip-flops carry no function until an ECO uses them, so they stay
+# off the chains.
 set plain {}
 set scan_flops {}
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {[string match SDFH* $master]} {
         lappend scan_flops $inst
-    } elseif {[string match DFF* $master] && ![string match *reset_sync* [$inst getName]]} {
+    } elseif {[string match DFF* $master] && ![string match *reset_sync* [$inst getName]]
+              && ![string match spare_* [$inst getName]]} {
         lappend plain [$inst getName]
     }
 }
-result [expr {![llength $plain]}] "[llength $plain] flip-flops without scan outside the reset synchronizers [lrange $plain 0 3]"
+result [expr {![llength $plain]}] "[llength $plain] flip-flops without scan outside the reset synchronizers and spares [lrange $plain 0 3]"
 result [expr {[string first DFFHQx4 $::env(SYNTH_DONT_USE)] >= 0}] "DFFHQx4 excluded in synthesis"
 
 # The port behind a net, through buffers and pairs of inverters

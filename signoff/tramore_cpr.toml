@@ -118,3 +118,10 @@ reason = "status snapshot, held until acknowledged and taken by the register fil
 [power]
 mode                        = "func"
 macro_mw.fakeregfile_128x64 = 4.0
+
+# The block's own power, less the register files' estimate, which no change
+# to the block moves. Release 1.1 brings it 10% below release 1.0's 65.3 mW.
+[[goal]]
+figure = "block_power_mw"
+value  = "power_mw - macro_power_mw"
+max    = 58.7
