@@ -3,6 +3,7 @@
 # ==============================================================================
 
 source $::env(PROJECT_DIR)/flow/load.tcl
+source $::env(PROJECT_DIR)/scripts/unclocked.tcl
 load_stage
 
 set block [ord::get_db_block]
@@ -40,7 +41,9 @@ result [expr {$unmatched == 0}] "$sdc: $unmatched constraints that match nothing
 if {$::env(CHECK_ENDPOINTS)} {
     result [check_setup -verbose -unconstrained_endpoints] "$sdc: no unconstrained endpoint"
 }
-result [check_setup -verbose -no_clock] "$sdc: every register clocked"
+lassign [unclocked_registers] spares unclocked
+result [expr {![llength $unclocked]}] \
+    "$sdc: every register clocked but the $spares tied-off spare flip-flops [lrange $unclocked 0 3]"
 result [check_setup -verbose -multiple_clock -generated_clocks -loops] \
     "$sdc: no register on two clocks, no bad generated clock, no loop"
 

@@ -111,10 +111,11 @@ views-bad: $(VIEWS)
 	    ! $(VIEWS_ENV) LEF=$(VIEWS_BAD)/$$fault.lef $(OPENROAD) views/check_lef.tcl 2>&1 | tee $(VIEWS_BAD)/check_$$fault.log || exit 1; \
 	    grep -q "^  FAIL" $(VIEWS_BAD)/check_$$fault.log || exit 1; \
 	done
-	for fault in unmatched unconstrained sourced; do \
+	for fault in unmatched unconstrained sourced unclocked; do \
 	    ! $(VIEWS_ENV) SDC=$(VIEWS_BAD)/$$fault.sdc $(STA) views/check_sdc.tcl 2>&1 | tee $(VIEWS_BAD)/check_$$fault.log || exit 1; \
 	    grep -q "^  FAIL" $(VIEWS_BAD)/check_$$fault.log || exit 1; \
 	done
+	grep -q "^  FAIL .*every register clocked but" $(VIEWS_BAD)/check_unclocked.log
 	! $(VIEWS_ENV) CORNER=SS EARLY=$(VIEWS_BASE)_SS_early.lib LATE=$(VIEWS_BAD)/SS_late.lib \
 	    SDC=$(VIEWS_BASE)_func.sdc $(STA) views/check_liberty.tcl 2>&1 | tee $(VIEWS_BAD)/check_late.log
 	grep -q "^  FAIL  SS late  setup" $(VIEWS_BAD)/check_late.log

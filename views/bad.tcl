@@ -70,6 +70,9 @@ spill $bad_dir/unconstrained.sdc [change unconstrained {^set_output_delay .*\[ge
 # The installed helper sourced again
 spill $bad_dir/sourced.sdc "source /opt/signoff/sdc.tcl\n$sdc"
 
+# The APB clock disabled at its port, so its registers have no clock
+spill $bad_dir/unclocked.sdc "$sdc\nset_disable_timing \[get_ports {pclk}\]\n"
+
 # ------------------------------------------------------------------------------
 # Timing model
 # ------------------------------------------------------------------------------

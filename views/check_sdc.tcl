@@ -3,6 +3,7 @@
 # ==============================================================================
 
 source [file join [file dirname [info script]] load.tcl]
+source [file join [file dirname [info script]] .. scripts unclocked.tcl]
 
 set sdc $::env(SDC)
 set failures 0
@@ -46,8 +47,12 @@ result [expr {!$read_error && $warnings == 0}] "$sdc: read with $warnings messag
 # ------------------------------------------------------------------------------
 
 result [check_setup -verbose -unconstrained_endpoints] "$sdc: no unconstrained endpoint"
-result [check_setup -verbose -no_clock -multiple_clock -generated_clocks -loops] \
-    "$sdc: every register clocked once, no bad generated clock, no loop"
+result [check_setup -verbose -multiple_clock -generated_clocks -loops] \
+    "$sdc: every register clocked once at most, no bad generated clock, no loop"
+
+lassign [unclocked_registers] spares unclocked
+result [expr {![llength $unclocked]}] \
+    "$sdc: every register clocked but the $spares tied-off spare flip-flops [lrange $unclocked 0 3]"
 
 if {$failures} {
     puts "check_sdc: $failures checks failed on $sdc"
