@@ -25,7 +25,10 @@ in the specification (Tramore-CPR carrier phase and gain tracker), and the
 ports and registers in Tramore-CPR ports and registers.
 
 Figures measured on the layout are those of the sign-off run of release
-1.0 (commit 29b4e96, Release 1.0, section 2), and each names it.
+1.0 (commit 29b4e96, Release 1.0, section 2) or of release 1.1 (commit
+975152f, Release 1.1, section 1), and each names its run. Release 1.1
+changed the placement and the ECO stage only, so the pin positions, the
+port budgets and the grid of release 1.0 stand.
 
 2 Pins
 ======
@@ -411,7 +414,7 @@ The static IR drop within the block is limited to 3% of the supply on each
 rail (18.9 mV at 0.63 V), from the M9 pins to the cells. The drop of the
 chip's own grid up to the M9 pins is counted apart, and the two add, so
 the chip's drop to the pins must fit in what its own limit leaves after
-the block's 3%. In the sign-off run of release 1.0 the worse rail
+the block's 3%. In the sign-off run of release 1.1 the worse rail
 dropped 1.53% (10.7 mV) with the workload's activity and 4 mW added for
 each register file, an estimate because of the register files' views
 (section 11).
@@ -419,8 +422,23 @@ each register file, an estimate because of the register files' views
 10.3 Power
 ----------
 
-The block drew 124.6 mW at TT with the workload's activity in the sign-off
-run of release 1.0, of which 59.3 mW is the register files' estimate.
+The block drew 122.9 mW at TT with the workload's activity in the sign-off
+run of release 1.1, of which 59.3 mW is the register files' estimate, as
+listed by group in the following table. Most cells off the critical paths
+are RVT, and the leakage at SS, 100 C is 0.705 mW for the block and
+0.773 mW for the register files' typical view.
+
+==============  ==========  ===========
+Group           Power (mW)  Leakage, TT
+                            (mW)
+==============  ==========  ===========
+Clock           8.99        0.00
+Sequential      24.36       0.01
+Combinational   30.22       0.09
+Block           63.57       0.10
+Register files  59.28       0.77
+Total           122.85      0.88
+==============  ==========  ===========
 
 11 Estimates
 ============
@@ -434,8 +452,8 @@ Figure                  Basis
 ======================  =================================================================
 Timing through a        Typical view at every corner, with a 10% derate in place of 5%
 register file
-Power                   59.3 mW of the 124.6 mW, from the typical view with 4 mW added
-                        for each macro, in the sign-off run of release 1.0
+Power                   59.3 mW of the 122.9 mW, from the typical view with 4 mW added
+                        for each macro, in the sign-off run of release 1.1
 Static IR drop          The same power, so the 1.53% of the same run
 ======================  =================================================================
 
@@ -447,8 +465,8 @@ port path passes through a register file.
 
 The weaknesses that matter to the chip are listed below.
 
-- Hold at FF has 9.4 ps of margin after extraction in the sign-off run of
-  release 1.0, 0.6 ps short of the 10 ps that the ECO repairs to.
+- The block's own power at TT, 63.6 mW in release 1.1, is above the goal
+  of 58.7 mW, 10% below release 1.0 (section 10.3).
 - The register files have a typical-only view, so the timing through
   them, their power and the IR drop are estimates (section 11).
 - The abstract LEF has no antenna data.
@@ -546,7 +564,8 @@ two exceptions, so that each reset pin carries its recovery and removal
 against its own clock, and the chip can check that a release reaches the
 pin away from the clock edge (section 5.2). The figures of the views of
 release 1.0's layout are given in the following table, with the
-clock-to-output at 3 fF.
+clock-to-output at 3 fF. In the views of release 1.1 the late
+clock-to-output lies 52.9 to 94.8 ps above the early one at SS.
 
 ======  ================  ================  =================  ===========================  ===========================
 Corner  Late clock-to-    Early clock-to-   Late above early   ``rst_n`` recovery,          ``presetn`` recovery,

@@ -36,6 +36,9 @@ is the global router's.
    ECO on that       sign-off, PASS  +7.5      0         +3.3      0         0      16,181       full_signoff.rst
    closure           sign-off, PASS  +7.5      0         +9.4      0         0      16,185       closure.rst
    release 1.0       sign-off, PASS  +7.5      0         +9.4      0         0      16,185       release.rst
+   development 2     global route    -19.0     -41.9     +15.0     0         --     --           power.rst
+   development 3     power check     +2.6      0         +10.7     0         --     --           power.rst
+   release 1.1       sign-off, OPEN  +5.0      0         +12.1     0         0      16,354       release_1_1.rst
    ================  ==============  ========  ========  ========  ========  =====  ===========  ====================
 
 WNS and TNS are in ps, and a dash marks a figure that the run did not
@@ -46,7 +49,9 @@ figures are before detailed placement and repair, with the reset bound that
 was later corrected (flow_constraints.rst). The early signoff checks of the
 last run are in early_signoff.rst. Area
 is the placer's cell area for global placement, and cells and taps
-without the macros after detailed placement.
+without the macros after detailed placement. The two development runs of
+release 1.1's power work give the flow's own figures, since sign-off ran
+only its power check on the third and nothing on the second.
 
 The floorplan check was shown failing once on a copy of a placed database
 with one macro turned and one reserve stripe removed:
