@@ -225,10 +225,10 @@ at 8 jobs, beside the flow through global placement with its checks
 (unconstrained endpoints in every mode, unmatched constraints, macro
 legality, supply connections, floorplan and scan targets) and `signoff run
 --early` on the globally placed database. On a clean clone of commit
-3e09402 with an empty HOME and environment it took 37 minutes (2,210 s),
-beside one flow run on the same machine, against the 20 aimed at. The
-flow through global placement is most of it (synthesis 4 minutes, global
-placement 30).
+e41d8ba with an empty HOME and environment it passed in 33 minutes
+(1,996 s), beside the views check of the release run on the same machine,
+against the 20 aimed at. The flow through global placement, now with the
+spare cells, is most of it (synthesis 5 minutes, global placement 30).
 
 The sign-off of the level, from a clean checkout:
 
