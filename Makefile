@@ -77,7 +77,7 @@ $(eval $(call stage,5_taps,$(FLOW_DIR)/4_pins.odb,taps))
 $(eval $(call stage,6_scan,$(FLOW_DIR)/5_taps.odb,scan))
 $(eval $(call stage,7_grid,$(FLOW_DIR)/6_scan.odb,grid))
 $(eval $(call stage,7_spares,$(FLOW_DIR)/7_grid.odb,spares,flow/spare_plan.tcl))
-$(eval $(call stage,8_global_place,$(FLOW_DIR)/7_spares.odb,global_place,$(SDC_FILES)))
+$(eval $(call stage,8_global_place,$(FLOW_DIR)/7_spares.odb,global_place,$(SDC_FILES) flow/scan_chains.tcl))
 $(eval $(call stage,9_place,$(FLOW_DIR)/8_global_place.odb,detail_place,$(SDC_FILES)))
 
 floorplan:    $(FLOW_DIR)/2_floorplan.odb
@@ -165,7 +165,7 @@ STREAM_CELLS  = $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220
 # Stages
 # ------------------------------------------------------------------------------
 
-$(eval $(call stage,10_cts,$(FLOW_DIR)/9_place.odb,cts,$(SDC_FILES) flow/back_end.mk))
+$(eval $(call stage,10_cts,$(FLOW_DIR)/9_place.odb,cts,$(SDC_FILES) flow/back_end.mk flow/scan_chains.tcl))
 $(eval $(call stage,11_global_route,$(FLOW_DIR)/10_cts.odb,global_route,$(SDC_FILES) flow/back_end.mk))
 $(eval $(call stage,12_route,$(FLOW_DIR)/11_global_route.odb,detail_route,$(SDC_FILES) flow/back_end.mk))
 $(eval $(call stage,13_eco,$(FLOW_DIR)/12_route.odb,eco,$(SDC_FILES) flow/back_end.mk flow/extract.tcl flow/vt_recovery.tcl))

@@ -8,14 +8,23 @@
 
 # Clock wires are estimated and routed on M5 and its neighbours, below the
 # M7 budget. The register files get one buffer each on the register tree.
+# Leaf clusters of about 20 clock pins are driven by BUFx4, whose internal
+# power is about half that of the BUFx8 that the tree builder picks by
+# itself, and the trunk below the root takes BUFx8 at most. The slew at the
+# clock pins stays within the limit at SS.
 export CTS_MIN_LAYER        = M4
 export CTS_MAX_LAYER        = M6
 export CTS_WIRE_LAYER       = M5
 export CTS_ROOT_BUFFER      = BUFx12f_ASAP7_75t_L
-export CTS_BUFFERS          = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export CTS_BUFFERS          = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L
 export CTS_MACRO_BUFFER     = BUFx8_ASAP7_75t_L
+export CTS_LEAF_BUFFER      = BUFx4_ASAP7_75t_L
 export CTS_CLUSTER_SIZE     = 20
 export CTS_CLUSTER_DIAMETER = 30
+
+# Share of the paths with slack on which the power recovery after the tree
+# may size cells down
+export CTS_RECOVER_POWER    = 100
 
 # ------------------------------------------------------------------------------
 # Routing

@@ -107,4 +107,7 @@ export PLACE_DENSITY      = 0.62
 # the first routed design, so hold is repaired to 15 ps.
 export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN  = 15
+# A synthesis buffer is removed before repair when its path keeps this much
+# setup slack (ps) at SS on placement parasitics.
+export SYNTH_BUFFER_SLACK = 150
 export THREADS            = 6

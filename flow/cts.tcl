@@ -41,6 +41,7 @@ clock_tree_synthesis \
     -root_buf                     $::env(CTS_ROOT_BUFFER) \
     -buf_list                     $::env(CTS_BUFFERS) \
     -sink_clustering_enable \
+    -sink_clustering_buffer       $::env(CTS_LEAF_BUFFER) \
     -sink_clustering_size         $::env(CTS_CLUSTER_SIZE) \
     -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
     -apply_ndr                    none \
@@ -138,6 +139,17 @@ foreach inst $macros {
 }
 global_connect
 
+# ------------------------------------------------------------------------------
+# Scan chains by clock leaf
+# ------------------------------------------------------------------------------
+
+# Chains stitched by location before the tree link registers on different
+# leaves in two of three places, and those links took nine in ten of the
+# hold buffers, since they see the skew between leaves. The core chains
+# are stitched again leaf by leaf.
+source $::env(PROJECT_DIR)/flow/scan_chains.tcl
+restitch_core_chains [dict get [scan_registers] clk] 10.0 3.0
+
 detailed_placement
 estimate_parasitics -placement
 
@@ -177,6 +189,9 @@ report_checks -path_delay min -scenes fast -group_path_count 20 -format full_clo
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100
 repair_timing -hold  -hold_margin  $::env(HOLD_SLACK_MARGIN)
+
+# Cells off the critical paths are sized down once setup and hold are met
+repair_timing -recover_power $::env(CTS_RECOVER_POWER)
 detailed_placement
 global_connect
 check_placement -verbose

@@ -16,6 +16,42 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*}
 # ------------------------------------------------------------------------------
 
 estimate_parasitics -placement
+
+# Technology mapping buffers every net of more than a few loads for its own
+# delay model, and most of those buffers sit on paths with ample slack once
+# placed. Buffers with more setup slack than the threshold are removed here,
+# and repair_design puts back only those that the placed wires need. A
+# buffer next to a port is kept, so that every port keeps its own buffer.
+proc next_to_port {inst} {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [llength [$net getBTerms]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+set buffer_names {}
+foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![string match BUF* [[$inst getMaster] getName]] || ![regexp {^_[0-9]+_$} $name]} {
+        continue
+    }
+    if {[next_to_port $inst]} {
+        continue
+    }
+    set slack [get_property [get_pins $name/Y] slack_max]
+    if {$slack eq "INF" || $slack > $::env(SYNTH_BUFFER_SLACK)} {
+        lappend buffer_names $name
+    }
+}
+puts "Synthesis buffers removed: [llength $buffer_names]"
+if {[llength $buffer_names]} {
+    remove_buffers {*}$buffer_names
+}
+estimate_parasitics -placement
+
 repair_design
 detailed_placement
 estimate_parasitics -placement

@@ -49,6 +49,37 @@ proc footprint {inst} {
     list [regsub {_(SL|L|R)$} [[$inst getMaster] getName] {}] [$inst getLocation]
 }
 
+# Cells that abut a changed cell, or stand within a micron of it, in the
+# same row
+proc row_neighbours {changed} {
+    global block
+    set dbu  [[ord::get_db_tech] getDbUnitsPerMicron]
+    set rows [dict create]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            continue
+        }
+        set box [$inst getBBox]
+        dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
+    }
+    set neighbours [dict create]
+    foreach inst $changed {
+        set box [$inst getBBox]
+        if {![dict exists $rows [$box yMin]]} {
+            continue
+        }
+        set left  [expr {[$box xMin] - $dbu}]
+        set right [expr {[$box xMax] + $dbu}]
+        foreach cell [dict get $rows [$box yMin]] {
+            lassign $cell x_min x_max other
+            if {$x_max >= $left && $x_min <= $right && $other ne $inst} {
+                dict set neighbours $other 1
+            }
+        }
+    }
+    dict keys $neighbours
+}
+
 proc repair_round {round hold_margin} {
     global block report_dir
     set before {}
@@ -63,12 +94,19 @@ proc repair_round {round hold_margin} {
     detailed_placement
     report_corners "repaired $round"
 
-    set touched {}
+    set changed {}
     foreach inst [$block getInsts] {
         set name [$inst getName]
-        if {[dict exists $before $name] && [dict get $before $name] eq [footprint $inst]} {
-            continue
+        if {![dict exists $before $name] || [dict get $before $name] ne [footprint $inst]} {
+            lappend changed $inst
         }
+    }
+
+    # A cell placed next to a routed pin can take that pin's access point,
+    # and the router then stops with DRT-1231 on a net that was not touched.
+    # The nets of each changed cell's neighbours in its row are routed again.
+    set touched {}
+    foreach inst [concat $changed [row_neighbours $changed]] {
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
             if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {

@@ -17,7 +17,7 @@ VIEWS = $(VIEWS_BASE).gds $(VIEWS_BASE).lef $(VIEWS_BASE).v $(VIEWS_BASE)_physic
         $(foreach mode,$(VIEWS_MODES),$(VIEWS_BASE)_$(mode).sdc) \
         $(VIEWS_DIR)/model.tar.gz $(VIEWS_DIR)/signoff.json
 
-.PHONY: views views-check views-bad
+.PHONY: views views-check views-figures views-bad
 
 views: $(VIEWS)
 
@@ -101,6 +101,11 @@ views-check: $(VIEWS)
 	done; \
 	if [ $$status -ne 0 ]; then echo "views-check: failed"; fi; \
 	exit $$status
+
+# Clock-to-output at the budgets' 3 fF and the reset arcs, for the
+# integration notes
+views-figures: $(VIEWS)
+	python3 scripts/views_figures.py $(VIEWS_DIR) $(VIEWS_CORNERS) | tee $(VIEWS_LOGS)/figures.log
 
 # Each faulty copy must fail its check with a verdict, not a crash.
 VIEWS_BAD ?= $(VIEWS_DIR)_bad
