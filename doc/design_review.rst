@@ -94,3 +94,77 @@ and gain tracker). The findings are listed in the following table.
 |     | edge to edge, and the chip's       |          | via stacks placed off them (13.3)  |                          |
 |     | routes cannot change track         |          |                                    |                          |
 +-----+------------------------------------+----------+------------------------------------+--------------------------+
+
+2 Review of the power change
+============================
+
+Release 1.2 gates the divider's stages by a valid bit that travels with each
+division (section 5.6) and builds the three long delay lines of the data
+path as rotating banks (sections 3.2 and 3.4). The change was reviewed
+before its RTL was committed, against the specification and the RTL change
+alone. The review ran the bench's eleven runs on the changed RTL, the old
+and the new RTL side by side over 3.2 million cycles with 1,965 core resets
+of 32 to 331 cycles at random points and about 470 ``scan_en`` episodes,
+the old and the new divider on 314,113 divisions, the four-state reset
+simulation, a zero-delay gate-level run of the energy window and slicer,
+and the m109 proofs of both units. Each comparison was seen to fail on a
+broken input. It did not run sign-off, the netlist bench runs, the scan
+flush or timing. The findings are listed in the following table.
+
++-----+------------------------------------+----------+------------------------------------+--------------------------+
+| No. | Failing case                       | Severity | Fix                                | Covered by               |
++=====+====================================+==========+====================================+==========================+
+| P1  | Section 11.1 said every gate but   | low      | Section 11.1 lists the banks       | four-state reset         |
+|     | three includes its reset, but 12   |          | without a reset, whose gates open  | simulation (text only)   |
+|     | solver gates open on their tokens  |          | on tokens or valid bits alone. RTL |                          |
+|     | alone, so the sums snapshot stays  |          | unchanged, as each register is     |                          |
+|     | shut through a core reset          |          | written before it is read          |                          |
++-----+------------------------------------+----------+------------------------------------+--------------------------+
+| P2  | Section 11.2 did not list the      | low      | Rings added to 11.2. The core      | not covered: no bench run|
+|     | bank select rings as arbitrary     |          | reset that 11.2 requires after a   | enters scan. A netlist   |
+|     | after a shift. A ring left at 0    |          | shift sets each ring to its first  | run that shifts a random |
+|     | writes no bank, so window data     |          | bank; with it, 470 scan episodes   | pattern, resets for 32   |
+|     | stays 0; random rings without a    |          | gave no difference                 | cycles and checks the    |
+|     | reset gave 32,431 output           |          |                                    | workload is proposed     |
+|     | differences in 100,000 cycles      |          |                                    |                          |
++-----+------------------------------------+----------+------------------------------------+--------------------------+
+| P3  | Seven mutants pass all eleven      | low      | None in the RTL. SBY proofs of     | mutant proofs (section   |
+|     | runs and change no output: the    |          | equivalence, as for survivor 109,  | 14.3) where listed there,|
+|     | resets of valid_pipe and           |          | where they are written; the rest   | else not covered         |
+|     | divide_valid removed, valid_pipe   |          | are listed as survivors that no    |                          |
+|     | [1] or stage 2's enable stuck at   |          | test can catch                     |                          |
+|     | 1, the reset term removed from     |          |                                    |                          |
+|     | either bank enable, and the sample |          |                                    |                          |
+|     | ring reset to its third bank       |          |                                    |                          |
++-----+------------------------------------+----------+------------------------------------+--------------------------+
+
+The cases worked without a fault are the following.
+
+- Back-to-back loads: valid bits at tokens 8, 13, 15 and 16 (the last the
+  next snapshot's gain) bring gain, theta and kappa to stage 16 at tokens
+  25, 30 and 32. The divider comparison had 104,460 back-to-back divisions
+  and no difference.
+- A load in the first cycle after a core reset cannot occur, as the tokens
+  and ``divide_valid`` are reset; at unit level 771 such divisions passed.
+- A core reset in mid-division: the 42 resets of the core_reset run land
+  with divisions in flight and pass.
+- A core reset in mid-stream: the banks hold zero from the fourth reset
+  edge (window data) and the tenth (slicer energy), so every reset of 20
+  edges or more gives the old outputs, against the minimum of 32.
+- Scan in mid-division and mid-stream needs only the core reset of section
+  11.2; ``scan_en`` pulses alone give the divider extra clock pulses only.
+- Four-state start: the stages stay unknown until their first division, and
+  none reaches a control output, ``out_data`` or a sampled quotient.
+- Input gaps: the banks rotate in every cycle and invalid beats enter as
+  zero. The gaps run passes.
+- Gate enables come from flip-flops (or a flip-flop and the inverted
+  reset), the gate's latch holds them while the clock is high, and no
+  enable depends on a register it gates.
+- The output register reads the bank rewritten on the same edge. The bank's
+  gated clock comes later, which adds to hold, and the zero-delay gate-level
+  run matched the RTL over 299,960 cycles.
+- Extra clock pulses on a divider stage change no output, because stage k is
+  always written when stage k - 1 holds an arriving division, stage 16 is
+  read only on arrival, and the valid bits run on the free clock. Extra
+  pulses on a rotating bank do change the output: a bank gate held open
+  fails all eleven runs.

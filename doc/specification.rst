@@ -125,6 +125,17 @@ window reaches M symbols into the future, so E(k) is formed once symbol k + M
 has arrived. Each p is formed with the ENERGY_SCALE in force for its own beat,
 and E(k) with the weights in force for the beat of symbol k.
 
+The beat's data waits 12 cycles in the window while E is formed. This delay
+is built as 11 banks of 64 bits and a 64-bit output register. A one-hot
+select, reset to the first bank, moves by one bank per cycle. The selected
+bank takes the new beat through its own clock gate, and on the same edge
+the output register takes the beat that the bank held, which is 11 cycles
+older. Only the selected bank and the output register are clocked in a
+cycle. Every bank loads while the core reset is asserted, and a reset of the
+minimum length (section 9.5) holds the data at zero for longer than the
+delay, so the output matches a 12-stage shift register in every cycle after
+the reset. The banks have no reset.
+
 WINDOW_TAPS is set in ``tcpr_pkg`` to an odd value from 5 to 13. It changes
 the area and nothing else. The first synthesis at the slow corner gave the
 cell counts in the following table, and WINDOW_TAPS is 5, the value that
@@ -196,6 +207,19 @@ For a small error r is the symbol's phase against its decision, in turns /
 1024. The measured phase of the symbol is
 
    ph(k) = (m(k) + r(k)) mod 1024
+
+The slicer delays the samples to the derotator and carries E(k) beside the
+stream. Both delays are rotating banks built as the data delay of section
+3.2, with the sizes given in the following table. The stages include the
+output register. The energy's input register is not part of its delay and
+stays an ordinary register, because the derotator reads it.
+
+======================================  =====  ============  ======
+Delay                                   Banks  Width (bits)  Stages
+======================================  =====  ============  ======
+Window data to the derotator's samples  3      64            4
+Energy input register to ``sl_energy``  11     28            12
+======================================  =====  ============  ======
 
 3.5 Soft weight
 ---------------
@@ -409,6 +433,44 @@ Final derotator, ``out_gain``  C(b + 15)
 
 Snapshot b + 15 covers blocks b - 16 to b + 15, so its window is centred on
 block b, within half a block.
+
+5.6 Divider
+-----------
+
+The divider is a restoring divider of 17 pipeline stages. Stage 0 takes the
+operands and checks for overflow, and stages 1 to 16 each form one quotient
+bit, most significant first. The three divisions of a fit are loaded and
+their results taken in the core cycles after the snapshot that are given in
+the following table.
+
+========  ====  =====
+Quotient  Load  Taken
+========  ====  =====
+gain      7     25
+theta     12    30
+kappa     14    32
+========  ====  =====
+
+With a snapshot every 8 cycles the divider is loaded in 3 cycles of every 8,
+and the kappa load of snapshot j and the gain load of snapshot j + 1 fall in
+consecutive cycles.
+
+A valid bit goes with each division. It is set in the cycle after the load,
+when the operand registers hold the new operands, and moves one stage a
+cycle through a valid pipeline that runs on the ungated clock and is cleared
+by the core reset. Stage 0 is clocked only while the operands are valid, and
+stage k only while stage k - 1 holds a valid division, each stage through a
+separate clock gate. A stage keeps its division until the next one passes,
+and two divisions loaded on consecutive cycles move on separate valid bits.
+Stage 16 is read only in the cycles of the table, when it holds the division
+loaded 18 cycles before. The gating therefore changes no result and no
+latency.
+
+The stage registers have no reset. A core reset clears the valid pipeline,
+which drops any division in flight and leaves the stages as they are. A
+division writes every stage before its quotient is read, so nothing from
+before the reset reaches a result, and a division whose valid bit is set in
+the first cycle after the reset passes normally.
 
 6 Final derotator and outputs
 =============================
@@ -702,15 +764,23 @@ completes after the reset. The copies are therefore never torn.
 Every register bank with a load enable is clocked through
 ``tcpr_clock_gate``, which wraps the ASAP7 integrated clock gate with its
 ``SE`` pin on ``scan_en``, so that every gated register shifts in ``shift``.
-The gated banks are the solver, the sums snapshot, the coefficient register,
-the configuration copies (staging, applied and core) and the rest of the
-register file. The free-running data path is not gated.
+The gated banks are the solver, with one gate for each of the 17 divider
+stages, the sums snapshot, the coefficient register, the configuration copies
+(staging, applied and core), the rest of the register file and the 25
+rotating delay banks of sections 3.2 and 3.4. The rest of the data path is
+clocked in every cycle.
 
-Each gate's enable includes its domain's reset, so that the synchronous reset
-is clocked into the gated bank. Two banks differ because section 10 needs
-them held. The applied copy's enable includes the delayed clear of section
-10.3 in place of the APB reset. The core's status snapshot has no reset, and
-its gate opens only when a status transfer starts.
+The gate of a bank with a reset includes its domain's reset in its enable,
+so that the synchronous reset is clocked into the bank. The applied copy's
+enable includes the delayed clear of section 10.3 in place of the APB
+reset. The core's status snapshot has no reset, and its gate opens only
+when a status transfer starts. The solver's working registers (sums
+snapshot, held values, determinant, numerators, magnitudes, divider
+operands, frame delays, gain, offset and theta) and the divider stages have
+no reset. Their gates open on the schedule's tokens or on the divider's
+valid bits alone (section 5.6), and each of these registers is written
+before it is read. The rotating delay banks all load while the core reset
+is asserted (section 3.2).
 
 11.2 Scan
 ---------
@@ -731,10 +801,24 @@ two reset synchronizers are the only ones left out, because they have an
 asynchronous reset and no scan equivalent. The ``tcpr_sync`` flip-flops are
 scanned, and each first stage is followed in its chain by its own second
 stage, so its output drives nothing outside the synchronizer and no chain
-ends on it. The chains are stitched by location after global placement. The
-scan-inserted netlist has 15,176 scan flip-flops, 14,575 of them in the core
-domain, so chains 0 to 14 hold 971 or 972 and chain 15 holds 601. The core
-chains set the shift time of about 9.7 us at 10 ns.
+ends on it. The chains are stitched by location after global placement.
+Once the clock tree is built, the core chains are stitched again leaf by
+leaf, so that most links join two registers on one leaf net and see no
+skew between leaves at hold. The scan-inserted netlist has 15,290 scan
+flip-flops, 14,689 of them in the core domain, so chains 0 to 14 hold
+979 or 980 and chain 15 holds 601. The core chains set the shift time of
+about 9.7 us at 10 ns.
+
+After a shift each scan flip-flop holds the value shifted into it. The
+solver's schedule, its coefficient register, the divider's valid pipeline
+and the select rings of the rotating delay banks are then arbitrary, and a
+division in flight is lost. A ring left with no bit or two bits set writes
+no bank or two banks in a cycle. A core reset of the
+minimum length of section 9.5 must follow the last shift before the block is
+used in ``func``. The reset clears the schedule and the valid pipeline and
+sets each ring to its first bank. The
+divider stages need no reset because a division writes each stage before its
+quotient is read.
 
 12 Floorplan
 ============
@@ -1042,3 +1126,15 @@ After the freeze, an RTL change needs a reason from a report, a review or a
 failing test. The reason is given in the commit message and in the run
 record that follows it, and the outline, the test cases and the coverage
 figures are derived again from the changed RTL.
+
+Release 1.2 changes the RTL for power, for the reason that release 1.1's
+power report gives (Power: releases 1.0 to 1.2, sections 1.3 and 4): the
+divider's stages are clocked by a valid bit (section 5.6) and the three
+long delay lines are rotating banks (sections 3.2 and 3.4). The change was
+reviewed before it was committed (Tramore-CPR design review, section 2).
+The function and the latency are unchanged, and the test cases are those
+of the first freeze. The bench covers 99.8% of the lines (1,143 of 1,145)
+and 98.9% of the branches (347 of 351) of the changed RTL, with the same
+points missed as before, and the outline of section 12.1 still holds the
+netlist at 54% utilization after placement. The RTL is frozen again at the
+commit that carries the change.

@@ -10,11 +10,15 @@
 FORMAL_DIR      = build/formal
 FORMAL_PROOFS   = live_environment:proof m091_err_ram1_wen:proof m102_sym_ram1_wen:proof \
                   m109_valid_pipe_reset:window m109_valid_pipe_reset:slicer \
-                  m109_valid_pipe_reset:final m109_valid_pipe_reset:terms
+                  m109_valid_pipe_reset:final m109_valid_pipe_reset:terms \
+                  divider_gates:valid1_high divider_gates:gate2_open \
+                  divider_gates:valid_reset divider_gates:solver_reset
 FORMAL_CONTROLS = live_environment:control m091_err_ram1_wen:control \
                   m091_err_ram1_wen:control_outputs m102_sym_ram1_wen:control \
                   m109_valid_pipe_reset:control m109_valid_pipe_reset:slicer_control \
-                  m109_valid_pipe_reset:final_control m109_valid_pipe_reset:terms_control
+                  m109_valid_pipe_reset:final_control m109_valid_pipe_reset:terms_control \
+                  divider_gates:valid1_control divider_gates:gate2_control \
+                  divider_gates:valid_reset_control divider_gates:solver_reset_control
 FORMAL_SBY      = nice -n 10 sby -f
 
 .PHONY: mutant-proofs mutant-proofs-bad formal-generated

@@ -11,6 +11,10 @@ import sys
 # Mutations
 # ------------------------------------------------------------------------------
 
+# Divider title ahead of which a mutant drives valid_pipe
+DIVIDER_STAGE_0 = ("  // ---------------------------------------------------------------------------\n"
+                   "  // Stage 0: overflow check\n")
+
 # Each entry names the source file, the module, and the text edits that make
 # the mutant. Every edit must match exactly once, so that a change to the RTL
 # stops the proof instead of silently proving another design. The copy is
@@ -58,22 +62,67 @@ MUTATIONS = {
     "m109": ("tcpr_energy_window.sv", "tcpr_energy_window", [
         ("      valid_pipe <= '0;\n", ""),
         ("      valid_pipe <= {valid_pipe[DEPTH-2:0], beat_valid};\n", ""),
-        ("  always_ff @(posedge clk) begin\n    data_pipe <=",
+        ("  assign window_live        = live_pipe[DEPTH-1];\n",
          "  always_ff @(posedge clk) begin\n    valid_pipe <= {valid_pipe[DEPTH-2:0], beat_valid};\n"
-         "  end\n\n  always_ff @(posedge clk) begin\n    data_pipe <="),
+         "  end\n\n  assign window_live        = live_pipe[DEPTH-1];\n"),
     ]),
     # control of the environment: port_live falls without a reset
     "c_live": ("tcpr_input_stage.sv", "tcpr_input_stage", [
         ("      port_live        <= 1'b1;",
          "      port_live        <= cfg_load;"),
     ], False),
+    # divider survivor: valid_pipe[1] stuck at 1, so stage 2 clocks every cycle
+    "m_div_valid1": ("tcpr_divider.sv", "tcpr_divider", [
+        ("  logic [STEPS-1:0] valid_pipe;\n",
+         "  logic [STEPS-1:0] valid_pipe;\n  logic [STEPS-1:0] valid_register;\n"),
+        ("      valid_pipe <= '0;", "      valid_register <= '0;"),
+        ("      valid_pipe <= {valid_pipe[STEPS-2:0], valid};",
+         "      valid_register <= {valid_pipe[STEPS-2:0], valid};"),
+        (DIVIDER_STAGE_0,
+         "  assign valid_pipe = {valid_register[STEPS-1:2], 1'b1, valid_register[0]};\n\n"
+         + DIVIDER_STAGE_0),
+    ]),
+    # control: valid_pipe[1] stuck at 0
+    "c_div_valid1": ("tcpr_divider.sv", "tcpr_divider", [
+        ("  logic [STEPS-1:0] valid_pipe;\n",
+         "  logic [STEPS-1:0] valid_pipe;\n  logic [STEPS-1:0] valid_register;\n"),
+        ("      valid_pipe <= '0;", "      valid_register <= '0;"),
+        ("      valid_pipe <= {valid_pipe[STEPS-2:0], valid};",
+         "      valid_register <= {valid_pipe[STEPS-2:0], valid};"),
+        (DIVIDER_STAGE_0,
+         "  assign valid_pipe = {valid_register[STEPS-1:2], 1'b0, valid_register[0]};\n\n"
+         + DIVIDER_STAGE_0),
+    ]),
+    # divider survivor: the gate of stage 2 stuck open
+    "m_div_gate2": ("tcpr_divider.sv", "tcpr_divider", [
+        ("      .enable  (valid_pipe[step-1]),",
+         "      .enable  (step == 2 ? 1'b1 : valid_pipe[step-1]),"),
+    ]),
+    # control: the gate of stage 2 stuck closed
+    "c_div_gate2": ("tcpr_divider.sv", "tcpr_divider", [
+        ("      .enable  (valid_pipe[step-1]),",
+         "      .enable  (step == 2 ? 1'b0 : valid_pipe[step-1]),"),
+    ]),
+    # divider survivor: the reset of valid_pipe is lost
+    "m_div_reset": ("tcpr_divider.sv", "tcpr_divider", [
+        ("    if (!core_rst_n) begin\n      valid_pipe <= '0;\n    end else begin\n"
+         "      valid_pipe <= {valid_pipe[STEPS-2:0], valid};\n    end\n",
+         "    valid_pipe <= {valid_pipe[STEPS-2:0], valid};\n"),
+    ]),
+    # control: the reset of valid_pipe active high
+    "c_div_reset": ("tcpr_divider.sv", "tcpr_divider", [
+        ("    if (!core_rst_n) begin\n      valid_pipe <= '0;",
+         "    if (core_rst_n) begin\n      valid_pipe <= '0;"),
+    ]),
+    # divider copy for the lost reset of divide_valid, which is in the solver
+    "m_div_copy": ("tcpr_divider.sv", "tcpr_divider", []),
     # control: the reset of live_pipe in the energy window is lost
     "c109": ("tcpr_energy_window.sv", "tcpr_energy_window", [
         ("      live_pipe  <= '0;\n", ""),
         ("      live_pipe  <= {live_pipe[DEPTH-2:0], beat_live};\n", ""),
-        ("  always_ff @(posedge clk) begin\n    data_pipe <=",
+        ("  assign window_live        = live_pipe[DEPTH-1];\n",
          "  always_ff @(posedge clk) begin\n    live_pipe <= {live_pipe[DEPTH-2:0], beat_live};\n"
-         "  end\n\n  always_ff @(posedge clk) begin\n    data_pipe <="),
+         "  end\n\n  assign window_live        = live_pipe[DEPTH-1];\n"),
     ]),
 }
 

@@ -50,7 +50,6 @@ module tcpr_energy_window
   logic [DEPTH-1:0]                    start_pipe;
   logic [DEPTH-1:0]                    load_pipe;
   logic [DEPTH-1:0][LANES-1:0]         pilot_pipe;
-  logic [DEPTH-1:0][LANES*16-1:0]      data_pipe;
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
@@ -68,16 +67,62 @@ module tcpr_energy_window
     end
   end
 
-  always_ff @(posedge clk) begin
-    data_pipe <= {data_pipe[DEPTH-2:0], beat_data};
-  end
-
   assign window_live        = live_pipe[DEPTH-1];
   assign window_valid       = valid_pipe[DEPTH-1];
   assign window_block_start = start_pipe[DEPTH-1];
   assign window_load        = load_pipe[DEPTH-1];
   assign window_pilot       = pilot_pipe[DEPTH-1];
-  assign window_data        = data_pipe[DEPTH-1];
+
+  // ---------------------------------------------------------------------------
+  // Beat data banks
+  // ---------------------------------------------------------------------------
+
+  // The DEPTH stages of the data are banks written in turn and an output
+  // register, so that only two registers are clocked per cycle. The output
+  // register reads the bank that is overwritten on the same edge. Every bank
+  // loads while core_rst_n is low. A reset of the minimum length holds the
+  // input at zero for longer than DEPTH cycles, so after it the output is
+  // exactly that of a shift register.
+  localparam int BANKS = DEPTH - 1;
+
+  logic [BANKS-1:0]                    data_select;
+  logic [BANKS-1:0]                    data_enable;
+  logic [BANKS-1:0]                    data_clock;
+  logic [BANKS-1:0][LANES*16-1:0]      data_bank;
+  logic [LANES*16-1:0]                 data_oldest;
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n)
+      data_select <= BANKS'(1);
+    else
+      data_select <= {data_select[BANKS-2:0], data_select[BANKS-1]};
+  end
+
+  assign data_enable = data_select | {BANKS{~core_rst_n}};
+
+  for (genvar bank = 0; bank < BANKS; bank++) begin : g_data_bank
+    tcpr_clock_gate u_gate (
+      .clk     (clk),
+      .enable  (data_enable[bank]),
+      .scan_en (scan_en),
+      .gclk    (data_clock[bank])
+    );
+
+    always_ff @(posedge data_clock[bank]) begin
+      data_bank[bank] <= beat_data;
+    end
+  end
+
+  // AND-OR read on the one-hot select
+  always_comb begin
+    data_oldest = '0;
+    for (int bank = 0; bank < BANKS; bank++)
+      data_oldest |= data_bank[bank] & {(LANES*16){data_select[bank]}};
+  end
+
+  always_ff @(posedge clk) begin
+    window_data <= data_oldest;
+  end
 
   // ---------------------------------------------------------------------------
   // Configuration copies

@@ -51,8 +51,7 @@ module tcpr_slicer
   logic [DEPTH-1:0]                         start_pipe;
   logic [DEPTH-1:0]                         load_pipe;
   logic [DEPTH-1:0][LANES-1:0]              pilot_pipe;
-  logic [DEPTH-1:0][LANES*ENERGY_W-1:0]     energy_pipe;
-  logic [SAMPLE_STAGE:0][LANES*16-1:0]      data_pipe;
+  logic [LANES*ENERGY_W-1:0]                energy_input;
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
@@ -71,8 +70,105 @@ module tcpr_slicer
   end
 
   always_ff @(posedge clk) begin
-    energy_pipe <= {energy_pipe[DEPTH-2:0], window_energy};
-    data_pipe   <= {data_pipe[SAMPLE_STAGE-1:0], window_data};
+    energy_input <= window_energy;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Energy banks
+  // ---------------------------------------------------------------------------
+
+  // Stages 1 to DEPTH - 1 of the energy are banks written in turn and an
+  // output register, so that only two registers are clocked per cycle. The
+  // output register reads the bank that is overwritten on the same edge.
+  // Every bank loads while core_rst_n is low. A reset of the minimum length
+  // holds the input at zero for longer than DEPTH cycles, so after it the
+  // output is exactly that of a shift register.
+  localparam int ENERGY_BANKS = DEPTH - 2;
+
+  logic [ENERGY_BANKS-1:0]                      energy_select;
+  logic [ENERGY_BANKS-1:0]                      energy_enable;
+  logic [ENERGY_BANKS-1:0]                      energy_clock;
+  logic [ENERGY_BANKS-1:0][LANES*ENERGY_W-1:0]  energy_bank;
+  logic [LANES*ENERGY_W-1:0]                    energy_oldest;
+  logic [LANES*ENERGY_W-1:0]                    energy_delayed;
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n)
+      energy_select <= ENERGY_BANKS'(1);
+    else
+      energy_select <= {energy_select[ENERGY_BANKS-2:0], energy_select[ENERGY_BANKS-1]};
+  end
+
+  assign energy_enable = energy_select | {ENERGY_BANKS{~core_rst_n}};
+
+  for (genvar bank = 0; bank < ENERGY_BANKS; bank++) begin : g_energy_bank
+    tcpr_clock_gate u_gate (
+      .clk     (clk),
+      .enable  (energy_enable[bank]),
+      .scan_en (scan_en),
+      .gclk    (energy_clock[bank])
+    );
+
+    always_ff @(posedge energy_clock[bank]) begin
+      energy_bank[bank] <= energy_input;
+    end
+  end
+
+  // AND-OR read on the one-hot select
+  always_comb begin
+    energy_oldest = '0;
+    for (int bank = 0; bank < ENERGY_BANKS; bank++)
+      energy_oldest |= energy_bank[bank] & {(LANES*ENERGY_W){energy_select[bank]}};
+  end
+
+  always_ff @(posedge clk) begin
+    energy_delayed <= energy_oldest;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Sample banks
+  // ---------------------------------------------------------------------------
+
+  // Stages 0 to SAMPLE_STAGE of the data, built as the energy banks are
+  localparam int SAMPLE_BANKS = SAMPLE_STAGE;
+
+  logic [SAMPLE_BANKS-1:0]                      sample_select;
+  logic [SAMPLE_BANKS-1:0]                      sample_enable;
+  logic [SAMPLE_BANKS-1:0]                      sample_clock;
+  logic [SAMPLE_BANKS-1:0][LANES*16-1:0]        sample_bank;
+  logic [LANES*16-1:0]                          sample_oldest;
+  logic [LANES*16-1:0]                          sample_data;
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n)
+      sample_select <= SAMPLE_BANKS'(1);
+    else
+      sample_select <= {sample_select[SAMPLE_BANKS-2:0], sample_select[SAMPLE_BANKS-1]};
+  end
+
+  assign sample_enable = sample_select | {SAMPLE_BANKS{~core_rst_n}};
+
+  for (genvar bank = 0; bank < SAMPLE_BANKS; bank++) begin : g_sample_bank
+    tcpr_clock_gate u_gate (
+      .clk     (clk),
+      .enable  (sample_enable[bank]),
+      .scan_en (scan_en),
+      .gclk    (sample_clock[bank])
+    );
+
+    always_ff @(posedge sample_clock[bank]) begin
+      sample_bank[bank] <= window_data;
+    end
+  end
+
+  always_comb begin
+    sample_oldest = '0;
+    for (int bank = 0; bank < SAMPLE_BANKS; bank++)
+      sample_oldest |= sample_bank[bank] & {(LANES*16){sample_select[bank]}};
+  end
+
+  always_ff @(posedge clk) begin
+    sample_data <= sample_oldest;
   end
 
   // ---------------------------------------------------------------------------
@@ -148,9 +244,9 @@ module tcpr_slicer
       .clk        (clk),
       .theta_bias (theta_bias),
       .kappa      (kappa),
-      .energy     (energy_pipe[0][ENERGY_W*lane +: ENERGY_W]),
-      .sample_i   (data_pipe[SAMPLE_STAGE][16*lane +: 8]),
-      .sample_q   (data_pipe[SAMPLE_STAGE][16*lane+8 +: 8]),
+      .energy     (energy_input[ENERGY_W*lane +: ENERGY_W]),
+      .sample_i   (sample_data[16*lane +: 8]),
+      .sample_q   (sample_data[16*lane+8 +: 8]),
       .rotated_i  (rotated_i),
       .rotated_q  (rotated_q),
       .phase      (phase_rotated)
@@ -301,7 +397,7 @@ module tcpr_slicer
   // ---------------------------------------------------------------------------
 
   always_ff @(posedge clk) begin
-    sl_energy <= energy_pipe[DEPTH-1];
+    sl_energy <= energy_delayed;
   end
 
   always_ff @(posedge clk) begin

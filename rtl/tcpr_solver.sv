@@ -367,6 +367,7 @@ module tcpr_solver
 
   // The tag carries the sign of the quotient and whether the field is kept.
   logic               divide_load;
+  logic               divide_valid;
   logic [73:0]        dividend;
   logic [43:0]        divisor;
   logic [1:0]         divide_tag;
@@ -415,14 +416,25 @@ module tcpr_solver
     divide_tag <= divide_tag_next;
   end
 
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      divide_valid <= 1'b0;
+    end else begin
+      divide_valid <= divide_load;
+    end
+  end
+
   tcpr_divider u_divider (
-    .clk      (clk),
-    .dividend (dividend),
-    .divisor  (divisor),
-    .tag      (divide_tag),
-    .quotient (quotient),
-    .overflow (overflow),
-    .tag_out  (quotient_tag)
+    .clk        (clk),
+    .core_rst_n (core_rst_n),
+    .scan_en    (scan_en),
+    .valid      (divide_valid),
+    .dividend   (dividend),
+    .divisor    (divisor),
+    .tag        (divide_tag),
+    .quotient   (quotient),
+    .overflow   (overflow),
+    .tag_out    (quotient_tag)
   );
 
   // ---------------------------------------------------------------------------
