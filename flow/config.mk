@@ -56,6 +56,8 @@ export SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 export CORE_UTILIZATION  = 53
 export CORE_ASPECT_RATIO = 1.6
 export CORE_MARGIN       = 1.08
+# Core rows of the outline frozen at RTL freeze (228.528 x 142.830 um die)
+export CORE_ROWS         = 521
 
 # ------------------------------------------------------------------------------
 # Macros

@@ -81,6 +81,16 @@ for {set pass 0} {$pass < 4} {incr pass} {
     set tap_count   [expr {$rows * (2 + int(ceil($core_width / (2.0 * $::env(TAP_DISTANCE)))))}]
 }
 
+# The outline is frozen at RTL freeze. A later netlist is placed in the
+# frozen rows, and the rows that the target would give are only reported.
+set derived_rows $rows
+set rows        $::env(CORE_ROWS)
+set core_height [expr {$rows * $row_height}]
+set die_height  [expr {$core_height + 2.0 * $margin}]
+set die_width   [expr {round($ratio * $die_height / $site_width) * $site_width}]
+set core_width  [expr {$die_width - 2.0 * $margin}]
+set tap_count   [expr {$rows * (2 + int(ceil($core_width / (2.0 * $::env(TAP_DISTANCE)))))}]
+
 set placed_area [expr {$cell_area + $scan_area + $macro_area + $tap_count * $tap_area}]
 set final_utilization [expr {100.0 * $placed_area / ($core_width * $core_height)}]
 
@@ -92,7 +102,8 @@ puts [format "  taps (estimate)       %8d      %10.1f um2" $tap_count [expr {$ta
 puts [format "  macros                              %10.1f um2" $macro_area]
 puts [format "  placed at start                     %10.1f um2" $placed_area]
 puts [format "  target utilization                  %10.1f %%" $::env(CORE_UTILIZATION)]
-puts [format "  core                  %8.3f x %8.3f um (%d rows)" $core_width $core_height $rows]
+puts [format "  rows at the target                  %10d" $derived_rows]
+puts [format "  core, frozen          %8.3f x %8.3f um (%d rows)" $core_width $core_height $rows]
 puts [format "  die                   %8.3f x %8.3f um, ratio %.3f" $die_width $die_height [expr {$die_width / $die_height}]]
 puts [format "  utilization after rounding          %10.2f %%" $final_utilization]
 puts ""
