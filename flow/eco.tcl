@@ -154,13 +154,13 @@ puts "Vt recovery: $recovered cells moved to a higher threshold voltage"
 # The new cells' nets are timed without their wires in the round that adds
 # them, which read hold at FF up to 2.3 ps better than extraction after the
 # route. Later rounds repair hold with that much to spare, and the rounds go
-# on until the routed wires meet the hold margin with no setup violation.
-# The Vt recovery leaves setup near its own margin, which a round's routing
-# may move by a fraction of a ps either way.
+# on until the routed wires meet both margins. The Vt recovery leaves setup
+# at its own margin, which a round's routing can move by about a ps either
+# way (development run 5 ended its first round at +3.9 ps).
 proc margins_met {} {
     set setup [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]]
     set hold  [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene fast] min]]
-    expr {$setup >= 0.0 && $hold >= $::env(ECO_HOLD_MARGIN)}
+    expr {$setup >= $::env(ECO_SETUP_MARGIN) && $hold >= $::env(ECO_HOLD_MARGIN)}
 }
 
 repair_round 1 $::env(ECO_HOLD_MARGIN)
