@@ -206,6 +206,23 @@ Both clocks must run while either reset is asserted, because every
 register but those of the two reset synchronizers takes a synchronous
 reset.
 
+Of the 15,290 scan flip-flops, 5,865 are clocked through the block's 114
+clock gates, as listed in the following table. Every gate is an
+``ICGx1_ASAP7_75t_R`` with its ``SE`` pin on ``scan_en``, so every gated
+register is clocked while ``scan_en`` is 1. The gates are inside the
+block's clock tree, and the chip sees only the ``clk`` and ``pclk`` pins.
+
+================================  =====  ===========  =========================================
+Gated banks                       Gates  Flip-flops   Gate opens
+================================  =====  ===========  =========================================
+Divider stages                    17     1,731        When the stage before holds a division,
+                                                      3 cycles in 8
+Rotating delay banks              25     1,204        On its turn, 1 cycle in 11 or in 3, and
+                                                      every cycle of the core reset
+Solver, sums snapshot, fits,      72     2,930        On the solver's schedule, a load or an
+configuration and register file                       APB access, and on each domain's reset
+================================  =====  ===========  =========================================
+
 5 Resets
 ========
 
@@ -303,13 +320,14 @@ the following table. No chain mixes clocks, so none needs a lockup latch.
 =========  ============  ===============================  ============
 Chains     Clock         Contents                         Flip-flops
 =========  ============  ===============================  ============
-0 to 14    ``core_clk``  Every core scan flip-flop        971 or 972
+0 to 14    ``core_clk``  Every core scan flip-flop        979 or 980
 15         ``apb_clk``   Every APB scan flip-flop         601
 =========  ============  ===============================  ============
 
 The four flip-flops of the two reset synchronizers and the 132 spare
 flip-flops (section 14) are left out. The core chains set the shift time,
-about 9.7 us at 10 ns.
+about 9.8 us at 10 ns. Each core chain follows the leaves of the clock
+tree, so that most of its links join registers on one leaf net.
 
 8.2 Use of test_mode and scan_en
 --------------------------------

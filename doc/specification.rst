@@ -807,7 +807,7 @@ leaf, so that most links join two registers on one leaf net and see no
 skew between leaves at hold. The scan-inserted netlist has 15,290 scan
 flip-flops, 14,689 of them in the core domain, so chains 0 to 14 hold
 979 or 980 and chain 15 holds 601. The core chains set the shift time of
-about 9.7 us at 10 ns.
+about 9.8 us at 10 ns.
 
 After a shift each scan flip-flop holds the value shifted into it. The
 solver's schedule, its coefficient register, the divider's valid pipeline

@@ -39,70 +39,70 @@ its figure is given where it differs.
 | Cells | about 50,000 (estimate) | 104,884 synthesized, 117,855 placed | 116,045 placed | twice the estimate |
 | Coverage, mutants | 90%; sign-off bars | 99.8% lines, 98.8% branches; 100% and 85% of mutants | the same | met |
 | Four-state reset simulation | no unknown control output | pass, with a clock-gate model | pass | met |
-| Block power (workload, TT, less the register files' estimate) | at most 58.7 mW, 10% below release 1.0 | 63.57 mW (clock 8.99, sequential 24.36, combinational 30.22) | 65.27 mW | **open**, 2.6% below release 1.0 |
+| Block power (workload, TT, less the register files' estimate) | at most 58.7 mW, 10% below release 1.0 | 63.57 mW (clock 8.99, sequential 24.36, combinational 30.22) | 65.27 mW | **open** in release 1.1; 57.85 mW in development run 5, on a die one row taller (Status) |
 | Leakage at SS, 100 C | reported | 0.705 mW (block), 0.773 mW (register files' view) | 1.449 mW | recorded |
 | Spare cells | about 1% of the cell area, fixed before placement | 132 groups of 13 cells, 165.5 um^2, all in place and unconnected | none | met |
 
 ## Status
 
-Release 1.1 is commit 975152f. In a clean clone of it, `make signoff` gave
-SIGNOFF OPEN (27 checks passed; the block power goal open, as listed in
-`signoff/pending` with its figure and reason). Every project check passed
-and failed on its faulty input but one: the views check failed on both
-stand-alone SDC views, because it counted the 132 spare flip-flops, whose
-clocks are tied off, as unclocked registers. Commit e41d8ba mends that
-check and CI's constraint check, which had the same fault, and its views
-check passed on the release run's views in the same clone. `signoff run
-signoff/tramore_cpr.toml --release` gave SIGNOFF FAIL on the open goal
-alone (28 passed), as the release bars allow nothing open, and `signoff
-lock` passed (`runs/release_1_1.rst`). Release 1.1 is therefore **not
-signed off**. Release 1.0 (commit 29b4e96) stays the last release with
-SIGNOFF PASS, and it still builds from its commit. The commits after
-e41d8ba add run records and documents only. The RTL is frozen at commit
-da4159e (WINDOW_TAPS = 5), as stated in the specification (section 15),
-and the outline is frozen with it.
+Release 1.2 is in work. It changes the RTL for power, for the first time
+since the freeze, and the flow, and it has not yet had its release run.
+Release 1.1 (commit 975152f) is not signed off, because its block power
+(63.57 mW) missed the goal of 58.7 mW. Release 1.0 (commit 29b4e96) stays
+the last release with SIGNOFF PASS, and both still build from their
+commits. The table above gives release 1.1's sign-off figures.
 
-Power of the block at TT with the workload's activity, less the register
-files' estimate, by group (`runs/power.rst`):
+The changes of release 1.2 are the following.
 
-| Group | Release 1.0 (mW) | Release 1.1 (mW) | Change |
+- RTL (commit ee5bd73, frozen again there, specification section 15): the
+  divider's 17 stages are clocked through clock gates opened by a valid
+  bit that travels with each division, and the three long delay lines of
+  the data path are rotating banks behind clock gates. Function and the
+  209-cycle latency are unchanged: every bench run passes, the four-state
+  run passes, coverage is 99.8% of lines and 98.9% of branches, mutants are
+  caught at 100% and 85% with release 1.1's three survivors. The change
+  was reviewed before it was committed (`doc/design_review.rst`, section
+  2), and four mutants that only add clock pulses are proved equivalent by
+  SBY (`make mutant-proofs`).
+- Flow (commits c085f35, 220f803 and c2cd5a0): BUFx4 clock leaves and a
+  BUFx8 trunk, scan chains stitched again by clock leaf after the tree
+  (7,111 of release 1.1's 8,089 hold buffers lay on scan links between
+  leaves), synthesis buffers with more than 150 ps of placed slack removed
+  before repair, power recovery after the tree, the outline held at its
+  frozen 521 rows, ECO rounds that also reroute their neighbours' nets and
+  stop only on both margins.
+
+Development run 5 (`runs/development_5.rst`) ran these changes to the end.
+The sign-off command passed every check but one goal: the floorplan still
+derived its rows from the netlist's area, so the die was one row taller
+than the frozen outline (32,764 um^2 against at most 32,650), which commit
+220f803 corrects. Its block power was 57.85 mW, within the goal, as given
+by group in the following table (`runs/power.rst`, sections 4 and 5).
+
+| Group | Release 1.0 (mW) | Release 1.1 (mW) | Development run 5 (mW) |
 |---|---|---|---|
-| Clock | 9.08 | 8.99 | -0.09 |
-| Sequential | 25.24 | 24.36 | -0.88 |
-| Combinational | 30.95 | 30.22 | -0.73 |
-| Block | 65.27 | 63.57 | -1.70 (-2.6%) |
-
-Closed in this release:
-
-- The Liberty views come as an early and a late view for each corner, for
-  `read_liberty -min` and `-max`, with setup, hold, recovery, removal and
-  clock-to-output from the block's derated timing on the side each belongs
-  to. The reset arcs (`rst_n`, `presetn`) are set and checked like the
-  others. The views check compares both views with flat timing and fails
-  on a copy whose early view carries the late figures.
-- The abstract LEF covers every M8 and M9 shape outside a supply pin with
-  an obstruction, and the views check finds none of the database's M8 and
-  M9 shapes outside the LEF's pins and obstructions.
-- The ECO stage repairs in rounds until the routed wires give its 10 ps
-  hold margin at FF with no setup miss: release 1.1 ended after two rounds
-  at +12.1 ps of hold and +5.0 ps of setup.
-- Vt recovery by slack in the ECO stage (31,811 cells moved up one flavor)
-  takes 1.70 mW off the block and halves the leakage at SS.
-- 132 spare-cell groups (inverters, buffers, NAND2, NOR2, AOI21, OAI21, a
-  multiplexer from AO22 and an inverter, a flip-flop with its clock tied
-  off, LVT with an SLVT inverter and buffer) are placed before global
-  placement, fixed, with inputs on their own tie-low nets. Equivalence,
-  structure, scan, gate-level simulation, DRC and LVS pass with them, and
-  `make spare-check` holds the final layout to `doc/spare_cells.csv`.
+| Clock | 9.08 | 8.99 | 7.30 |
+| Sequential | 25.24 | 24.36 | 21.76 |
+| Combinational | 30.95 | 30.22 | 28.79 |
+| Block | 65.27 | 63.57 | 57.85 (-11.4% on release 1.0) |
+| Leakage at SS, 100 C | 1.449 | 0.705 | 0.773 |
 
 Open:
 
-- Block power: 63.57 mW against the goal of 58.7 mW. The best measured
-  figure is 62.27 mW (4.6% below release 1.0), with BUFx4 clock leaves on
-  top of release 1.1's flow, from a development run whose power check alone
-  was run. The flip-flops of the stream pipeline, clocked every cycle, draw
-  24.3 mW that no enable of the design gates. The attempts and their
-  figures are in `runs/power.rst`.
+- The release run of release 1.2 (`make signoff --record`, `make views`
+  and its check, `signoff run --release`, `signoff lock` from a clean
+  clone) has not been run. Before it, every project check must pass on a
+  development run of the final flow: development run 6 (commit 220f803
+  with c2cd5a0) was started from an empty build folder and had not ended.
+- In development run 5 the layout checks and the spare check failed on the
+  taller die, and setup at SS ended at +3.9 ps, 1.1 ps short of the ECO's
+  own 5 ps margin (the rounds now go on until it is met).
+- The leakage at SS rose by 0.068 mW over release 1.1 (7,373 SLVT cells
+  against 6,534), from the repair buffers that the global route added on
+  nets that the removed synthesis buffers left long.
+- `signoff/pending` is empty, since the power goal was met in development
+  run 5. Until a run on the frozen outline confirms it, the goal's figure
+  rests on that run alone.
 
 ## Hand-off views
 
@@ -147,7 +147,14 @@ failing on nine faulty copies.
   with propagated clocks reads its output arcs up to 0.4 ps later than the
   check's tables.
 - The abstract LEF carries no antenna data.
-- The block power goal is open (see Status).
+- The rotating delay bank is written out three times (energy window data,
+  slicer energies and samples) rather than as one shared module.
+- Three mutants of the release 1.2 change (the reset term removed from
+  either bank enable, the sample ring reset to its third bank) change no
+  output and are not proved; the project's draw did not pick them.
+- The sign-off power check needs routed wires, so the power methods were
+  compared at the tree stage by an own estimate with release 1.1's
+  activity (`runs/power.rst`, section 4.1).
 - The spare flip-flops are on no scan chain, and an ECO that takes a spare
   into use must rename it and drop it from `doc/spare_cells.csv`, or
   `make spare-check` fails.
@@ -225,9 +232,9 @@ at 8 jobs, beside the flow through global placement with its checks
 (unconstrained endpoints in every mode, unmatched constraints, macro
 legality, supply connections, floorplan and scan targets) and `signoff run
 --early` on the globally placed database. On a clean clone of commit
-e41d8ba with an empty HOME and environment it passed in 33 minutes
-(1,996 s), beside the views check of the release run on the same machine,
-against the 20 aimed at. The flow through global placement, now with the
+ee5bd73 with an empty HOME and environment it passed in 38 minutes
+(2,277 s), beside a development run on the same machine, against the 20
+aimed at. The flow through global placement, now with the
 spare cells, is most of it (synthesis 5 minutes, global placement 30).
 
 The sign-off of the level, from a clean checkout:
@@ -258,5 +265,5 @@ when its inputs' content changes), `make spare-table` (regenerates
 `doc/spare_cells.csv` from the spares stage's database), `make views`,
 `make views-bad`,
 `make m7-report`, `make scan-flush`, `make mutant-proofs` and
-`make mutant-proofs-bad` (about 17 and 20 minutes, outside CI), and
+`make mutant-proofs-bad` (about 19 and 17 minutes, outside CI), and
 `python3 tests/cases/generate.py` to rebuild the test cases from the model.
