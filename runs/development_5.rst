@@ -109,6 +109,11 @@ The other project checks gave the following lines:
    unit_report: pass, 19 units placed
    spare_check: FAIL, 2379 faults     (positions of the frozen die)
    SCAN FLUSH PASS                     (15 chains of 979 or 980, 601 on pclk)
+   FOURSTATE PASS
+   check_lef: build/views/tramore_cpr.lef passed
+   check_sdc: build/views/tramore_cpr_func.sdc passed     (and shift)
+   check_liberty: ..._SS_early.lib ..._SS_late.lib passed (and TT, FF)
+   bad-inputs: every project check failed on its faulty input
 
 This run is therefore not the development run that release 1.2 needs
 before its release run. Development run 6 (commit 220f803, every stage
