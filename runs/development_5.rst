@@ -115,6 +115,10 @@ The other project checks gave the following lines:
    check_liberty: ..._SS_early.lib ..._SS_late.lib passed (and TT, FF)
    bad-inputs: every project check failed on its faulty input
 
+``signoff run signoff/tramore_cpr.toml --release`` failed on the same
+goal alone (28 passed, the record of ``runs/signoff.csv`` among them), and
+``signoff lock`` passed.
+
 This run is therefore not the development run that release 1.2 needs
 before its release run. Development run 6 (commit 220f803, every stage
 from an empty folder) was started after it.

@@ -232,9 +232,9 @@ at 8 jobs, beside the flow through global placement with its checks
 (unconstrained endpoints in every mode, unmatched constraints, macro
 legality, supply connections, floorplan and scan targets) and `signoff run
 --early` on the globally placed database. On a clean clone of commit
-ee5bd73 with an empty HOME and environment it passed in 38 minutes
-(2,277 s), beside a development run on the same machine, against the 20
-aimed at. The flow through global placement, now with the
+220f803, the last commit that changes what CI runs, with an empty HOME and
+environment it passed in 35 minutes (2,089 s), beside a development run on
+the same machine, against the 20 aimed at. The flow through global placement, now with the
 spare cells, is most of it (synthesis 5 minutes, global placement 30).
 
 The sign-off of the level, from a clean checkout:
