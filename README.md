@@ -94,6 +94,12 @@ Open:
   clone) has not been run. Before it, every project check must pass on a
   development run of the final flow: development run 6 (commit 220f803
   with c2cd5a0) was started from an empty build folder and had not ended.
+- Development run 6 measured 59.54 mW on its routed database before the
+  ECO, on the frozen outline, and its ECO then stopped in the first
+  round's detailed route with DRT-1231 (no access point) on two
+  flip-flops' `SE` pins, although the round also rerouted the changed
+  cells' neighbours. The ECO needs a retry that reroutes the nets the
+  router names.
 - In development run 5 the layout checks and the spare check failed on the
   taller die, and setup at SS ended at +3.9 ps, 1.1 ps short of the ECO's
   own 5 ps margin (the rounds now go on until it is met).
