@@ -128,10 +128,123 @@ proc repair_round {round hold_margin} {
         return
     }
 
-    detailed_route \
-        -droute_end_iter      $::env(DETAIL_ROUTE_ITERATIONS) \
-        -output_drc           $report_dir/13_eco_drc_round$round.rpt \
-        -verbose 1
+    route_round $round [dict keys $touched]
+}
+
+# The router can stop with DRT-1231 (a pin without an access point) on a
+# pin whose net kept its wires. Each such net loses its wires as well, with
+# the nets of every pin on the same cell, and the route starts again. The
+# pins come from the router's own log of the attempt; an attempt that stops
+# on any other error, or on a pin that cannot be found, stops the stage, as
+# does a third attempt that fails. (The count stays in this script, so that
+# the stages before the ECO keep their content hashes.)
+set route_attempts 3
+
+proc pin_access_failures {log} {
+    set pins {}
+    set file [open $log]
+    foreach line [split [read $file] "\n"] {
+        if {[regexp {\[ERROR DRT-1231\] Pin (\S+) does not have access point} $line -> pin]} {
+            lappend pins $pin
+        }
+    }
+    close $file
+    return $pins
+}
+
+proc route_round {round touched_names} {
+    global block report_dir
+    set routed [dict create]
+    foreach name $touched_names {
+        dict set routed $name 1
+    }
+    for {set attempt 1} {1} {incr attempt} {
+        set log $report_dir/13_eco_route_round${round}_attempt$attempt.log
+        set failed [catch {
+            tee -file $log [list detailed_route \
+                -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS) \
+                -output_drc      $report_dir/13_eco_drc_round$round.rpt \
+                -verbose 1]
+        } message]
+        if {!$failed} {
+            break
+        }
+        if {$attempt == 1} {
+            write_db [file rootname $::env(OUTPUT)]_round${round}_unrouted.odb
+        }
+        set pins [pin_access_failures $log]
+        if {![string match *DRT-1231* $message] || [llength $pins] == 0} {
+            error "ECO round $round, route attempt $attempt: $message"
+        }
+        if {$attempt == $::route_attempts} {
+            error "ECO round $round: DRT-1231 remains after $attempt route attempts on [join $pins]"
+        }
+        set nets [dict create]
+        foreach pin $pins {
+            set inst_name [string range $pin 0 [expr {[string last / $pin] - 1}]]
+            set inst [$block findInst $inst_name]
+            if {$inst eq "NULL"} {
+                set inst [$block findInst [string map {\\ {}} $inst_name]]
+            }
+            if {$inst eq "NULL"} {
+                error "ECO round $round: DRT-1231 names $pin, whose cell is not in the database"
+            }
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                    dict set nets [$net getName] $net
+                }
+            }
+            set box [$inst getBBox]
+            puts "ECO round $round, attempt $attempt: DRT-1231 on $pin\
+                ([[$inst getMaster] getName] at [$box xMin] [$box yMin])"
+        }
+        # Where every named net was routed again already, the nets of the
+        # cells beside the named ones lose their wires too.
+        set fresh 0
+        foreach name [dict keys $nets] {
+            if {![dict exists $routed $name]} {
+                incr fresh
+            }
+        }
+        if {$fresh == 0} {
+            set insts {}
+            foreach pin $pins {
+                set inst_name [string range $pin 0 [expr {[string last / $pin] - 1}]]
+                set inst [$block findInst $inst_name]
+                if {$inst eq "NULL"} {
+                    set inst [$block findInst [string map {\\ {}} $inst_name]]
+                }
+                lappend insts $inst
+            }
+            foreach inst [row_neighbours $insts] {
+                set box [$inst getBBox]
+                puts "  beside it: [$inst getName] ([[$inst getMaster] getName] at [$box xMin] [$box yMin])"
+                foreach iterm [$inst getITerms] {
+                    set net [$iterm getNet]
+                    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                        dict set nets [$net getName] $net
+                    }
+                }
+            }
+        }
+        set destroyed 0
+        foreach name [dict keys $nets] {
+            set net [dict get $nets $name]
+            set state [expr {[dict exists $routed $name] ? "routed again already" : "kept its wires"}]
+            puts "  net $name [$net getITermCount] pins, $state"
+            set wire [$net getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+                incr destroyed
+            }
+            dict set routed $name 1
+        }
+        if {$destroyed == 0} {
+            error "ECO round $round: DRT-1231 on [join $pins], whose nets and neighbours have no wires left to remove"
+        }
+        puts "ECO round $round: route attempt [expr {$attempt + 1}] with the wires of $destroyed more nets removed"
+    }
     puts "Router violations after round $round: [drt::detailed_route_num_drvs]"
 }
 
