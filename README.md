@@ -72,43 +72,39 @@ The changes of release 1.2 are the following.
   frozen 521 rows, ECO rounds that also reroute their neighbours' nets and
   stop only on both margins.
 
-Development run 5 (`runs/development_5.rst`) ran these changes to the end.
-The sign-off command passed every check but one goal: the floorplan still
-derived its rows from the netlist's area, so the die was one row taller
-than the frozen outline (32,764 um^2 against at most 32,650), which commit
-220f803 corrects. Its block power was 57.85 mW, within the goal, as given
-by group in the following table (`runs/power.rst`, sections 4 and 5).
+Development run 5 (`runs/development_5.rst`) ran these changes to the end
+on a die one row taller than the frozen outline, which commit 220f803
+corrects. Development run 6 (`runs/development_6.rst`) ran the flow of
+commit 4dfda44 on the frozen outline: `make signoff --record` gave
+SIGNOFF PASS (28 checks), every project check passed and failed on its
+faulty input, CI's constraint and floorplan checks passed on its placed
+database, `signoff run --release` gave SIGNOFF PASS with nothing pending,
+and `signoff lock` passed. Its ECO needed commit 4dfda44, which routes a
+round again after DRT-1231 with the wires of the named pins' nets removed.
+Its block power by group is given in the following table (`runs/power.rst`,
+sections 4 and 5).
 
-| Group | Release 1.0 (mW) | Release 1.1 (mW) | Development run 5 (mW) |
+| Group | Release 1.0 (mW) | Release 1.1 (mW) | Development run 6 (mW) |
 |---|---|---|---|
-| Clock | 9.08 | 8.99 | 7.30 |
-| Sequential | 25.24 | 24.36 | 21.76 |
-| Combinational | 30.95 | 30.22 | 28.79 |
-| Block | 65.27 | 63.57 | 57.85 (-11.4% on release 1.0) |
-| Leakage at SS, 100 C | 1.449 | 0.705 | 0.773 |
+| Clock | 9.08 | 8.99 | 7.34 |
+| Sequential | 25.24 | 24.36 | 21.74 |
+| Combinational | 30.95 | 30.22 | 28.78 |
+| Block | 65.27 | 63.57 | 57.87 (-11.3% on release 1.0) |
+| Leakage at SS, 100 C | 1.449 | 0.705 | 0.774 |
 
 Open:
 
 - The release run of release 1.2 (`make signoff --record`, `make views`
   and its check, `signoff run --release`, `signoff lock` from a clean
-  clone) has not been run. Before it, every project check must pass on a
-  development run of the final flow: development run 6 (commit 220f803
-  with c2cd5a0) was started from an empty build folder and had not ended.
-- Development run 6 measured 59.54 mW on its routed database before the
-  ECO, on the frozen outline, and its ECO then stopped in the first
-  round's detailed route with DRT-1231 (no access point) on two
-  flip-flops' `SE` pins, although the round also rerouted the changed
-  cells' neighbours. The ECO needs a retry that reroutes the nets the
-  router names.
-- In development run 5 the layout checks and the spare check failed on the
-  taller die, and setup at SS ended at +3.9 ps, 1.1 ps short of the ECO's
-  own 5 ps margin (the rounds now go on until it is met).
-- The leakage at SS rose by 0.068 mW over release 1.1 (7,373 SLVT cells
+  clone of commit 4dfda44 with an empty build folder and 6 threads) was
+  started after development run 6's views check had passed, and has not
+  ended at this commit.
+- The ECO met its setup margin of 5 ps only in its third and last round
+  (+3.1, +3.7, then +5.04 ps on the extracted wires), since each round's
+  routing took 1.3 to 1.9 ps from its repair's estimate.
+- The leakage at SS rose by 0.069 mW over release 1.1 (7,378 SLVT cells
   against 6,534), from the repair buffers that the global route added on
   nets that the removed synthesis buffers left long.
-- `signoff/pending` is empty, since the power goal was met in development
-  run 5. Until a run on the frozen outline confirms it, the goal's figure
-  rests on that run alone.
 
 ## Hand-off views
 
