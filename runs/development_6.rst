@@ -152,8 +152,10 @@ given in the following table.
    Setup slack, shift, SS           +2,703.9 ps   +2,785.9 ps   +2,222.2 ps    +2,367.4 ps
    Hold slack, FF                   +9.4 ps       +12.1 ps      +11.6 ps       +13.1 ps
    Clock-pin slew, TT (limit 60)    31.2 ps       30.3 ps       46.5 ps        48.9 ps
-   Core port registers from the     19.1 ps       10.4 ps       30.5 ps        38.7 ps
-   mean (limit 47.1)
+   Core port registers from the     19.1 ps       10.4 ps       16.3 ps        33.3 ps
+   mean, func, SS (limit 47.1)
+   Core port registers from the     41.5 ps       42.9 ps       30.5 ps        38.7 ps
+   mean, shift, SS (limit 500)
    Static IR drop                   1.53%         1.53%         1.36%          1.36%
    Block power, less the register   65.27 mW      63.57 mW      57.85 mW       57.87 mW
    files' estimate (goal 58.7)
@@ -174,9 +176,10 @@ given in the following table.
 On the frozen outline the block draws 57.87 mW, 11.3% below release 1.0
 and within the goal of 58.7 mW; the routed database before the ECO
 measured 59.54 mW with the sign-off command's power check (``--only
-power``). The port registers lie 38.7 ps from the mean clock arrival,
-within the limit of 47.1 ps but further than in release 1.1, and the
-clock-pin slew is 48.9 ps against a limit of 60, both from the BUFx4
-leaves.
+power``). In ``func`` the core port registers lie within 33.3 ps of the
+mean clock arrival, inside the limit of 47.1 ps but further than in
+release 1.1 (10.4 ps) or development run 5 (16.3 ps on the taller die's
+placement), and the clock-pin slew is 48.9 ps against a limit of 60,
+from the BUFx4 leaves.
 
 .. image:: development_6.png
