@@ -25,10 +25,12 @@ in the specification (Tramore-CPR carrier phase and gain tracker), and the
 ports and registers in Tramore-CPR ports and registers.
 
 Figures measured on the layout are those of the sign-off run of release
-1.0 (commit 29b4e96, Release 1.0, section 2) or of release 1.1 (commit
-975152f, Release 1.1, section 1), and each names its run. Release 1.1
-changed the placement and the ECO stage only, so the pin positions, the
-port budgets and the grid of release 1.0 stand.
+1.2 (commit 4dfda44, Release 1.2, section 1), or of release 1.0 (commit
+29b4e96, Release 1.0, section 2) or 1.1 (commit 975152f, Release 1.1,
+section 1) where so named. Releases 1.1 and 1.2 changed the RTL's clock
+gating, the clock tree, the placement and the ECO stage, but neither the
+pins nor the grid, so the pin positions, the port budgets and the grid of
+release 1.0 stand.
 
 2 Pins
 ======
@@ -144,10 +146,12 @@ from a rising edge (section 5.2).
 The chip balances its clock tree against the block's own insertion delay,
 so that the block's registers see each edge at the same time as the
 registers at the far end of each port path. In the sign-off run of
-release 1.0 the mean ``core_clk`` arrival at the block's registers was
-252 ps after the ``clk`` pin at SS, the skew 78.2 ps, and the port
-registers lay within 41.5 ps of the mean, against a limit of 47 ps (5% of
-the core period).
+release 1.2 the mean ``core_clk`` arrival at the block's 14,691 clock
+sinks was 288.7 ps after the ``clk`` pin at SS (252 ps in release 1.0),
+the arrivals spread from 250.0 to 315.5 ps, and the port registers lay
+within 33.3 ps of the mean, against a limit of 47 ps (5% of the core
+period). The later arrival comes from the BUFx4 leaves and the trunk of
+BUFx8 of release 1.2's tree.
 
 3.3 Drivers and loads
 ---------------------
@@ -432,31 +436,34 @@ The static IR drop within the block is limited to 3% of the supply on each
 rail (18.9 mV at 0.63 V), from the M9 pins to the cells. The drop of the
 chip's own grid up to the M9 pins is counted apart, and the two add, so
 the chip's drop to the pins must fit in what its own limit leaves after
-the block's 3%. In the sign-off run of release 1.1 the worse rail
-dropped 1.53% (10.7 mV) with the workload's activity and 4 mW added for
+the block's 3%. In the sign-off run of release 1.2 the worse rail
+dropped 1.36% (9.5 mV; 1.53% in releases 1.0 and 1.1) with the workload's activity and 4 mW added for
 each register file, an estimate because of the register files' views
 (section 11).
 
 10.3 Power
 ----------
 
-The block drew 122.9 mW at TT with the workload's activity in the sign-off
-run of release 1.1, of which 59.3 mW is the register files' estimate, as
-listed by group in the following table. Most cells off the critical paths
-are RVT, and the leakage at SS, 100 C is 0.705 mW for the block and
-0.773 mW for the register files' typical view.
+The block drew 117.1 mW at TT with the workload's activity in the sign-off
+run of release 1.2, of which 59.3 mW is the register files' estimate, as
+listed by group in the following table with release 1.1's figures. The
+114 clock gates (section 4) hold the divider's stages and the rotating
+delay banks still in the cycles without data. Most cells off the critical
+paths are RVT, and the leakage at SS, 100 C is 0.774 mW for the block
+(0.705 mW in release 1.1) and 0.773 mW for the register files' typical
+view.
 
-==============  ==========  ===========
-Group           Power (mW)  Leakage, TT
-                            (mW)
-==============  ==========  ===========
-Clock           8.99        0.00
-Sequential      24.36       0.01
-Combinational   30.22       0.09
-Block           63.57       0.10
-Register files  59.28       0.77
-Total           122.85      0.88
-==============  ==========  ===========
+==============  ==========  ===========  ============
+Group           Power (mW)  Leakage, TT  Release 1.1
+                            (mW)         (mW)
+==============  ==========  ===========  ============
+Clock           7.34        0.01         8.99
+Sequential      21.74       0.01         24.36
+Combinational   28.78       0.10         30.22
+Block           57.87       0.12         63.57
+Register files  59.27       0.77         59.28
+Total           117.14      0.89         122.85
+==============  ==========  ===========  ============
 
 11 Estimates
 ============
@@ -470,9 +477,9 @@ Figure                  Basis
 ======================  =================================================================
 Timing through a        Typical view at every corner, with a 10% derate in place of 5%
 register file
-Power                   59.3 mW of the 122.9 mW, from the typical view with 4 mW added
-                        for each macro, in the sign-off run of release 1.1
-Static IR drop          The same power, so the 1.53% of the same run
+Power                   59.3 mW of the 117.1 mW, from the typical view with 4 mW added
+                        for each macro, in the sign-off run of release 1.2
+Static IR drop          The same power, so the 1.36% of the same run
 ======================  =================================================================
 
 The port budgets of section 3 do not depend on these views, because no
@@ -483,8 +490,6 @@ port path passes through a register file.
 
 The weaknesses that matter to the chip are listed below.
 
-- The block's own power at TT, 63.6 mW in release 1.1, is above the goal
-  of 58.7 mW, 10% below release 1.0 (section 10.3).
 - The register files have a typical-only view, so the timing through
   them, their power and the IR drop are estimates (section 11).
 - The abstract LEF has no antenna data.
@@ -581,18 +586,26 @@ and check no hold on it (section 3.1). The views are written without those
 two exceptions, so that each reset pin carries its recovery and removal
 against its own clock, and the chip can check that a release reaches the
 pin away from the clock edge (section 5.2). The figures of the views of
-release 1.0's layout are given in the following table, with the
-clock-to-output at 3 fF. In the views of release 1.1 the late
-clock-to-output lies 52.9 to 94.8 ps above the early one at SS.
+release 1.2's layout are given in the following table, with the
+clock-to-output at 3 fF, as ``make views-figures`` prints them.
 
 ======  ================  ================  =================  ===========================  ===========================
 Corner  Late clock-to-    Early clock-to-   Late above early   ``rst_n`` recovery,          ``presetn`` recovery,
         output (ps)       output (ps)       (ps)               removal (ps)                 removal (ps)
 ======  ================  ================  =================  ===========================  ===========================
-SS      340.7 to 568.1    288.5 to 495.1    51.3 to 73.9       -195.2, 242.8                -167.3, 205.6
-TT      244.1 to 401.5    208.1 to 351.2    35.6 to 52.5       -152.9, 189.4                -127.8, 154.7
-FF      189.4 to 322.6    162.8 to 281.8    26.4 to 41.1       -127.2, 156.7                -105.8, 128.9
+SS      349.0 to 679.8    295.6 to 592.5    52.5 to 140.7      -240.6, 310.5                -185.2, 229.7
+TT      245.4 to 489.3    209.4 to 426.8    35.4 to 97.2       -184.9, 236.9                -139.9, 175.0
+FF      186.5 to 379.7    160.2 to 330.4    26.0 to 70.9       -151.3, 191.1                -114.8, 142.9
 ======  ================  ================  =================  ===========================  ===========================
+
+By port at SS, the late clock-to-output is 416.6 to 478.1 ps on
+``out_data``, 427.4 to 467.2 ps on ``out_pilot``, 431.9 ps on
+``out_valid``, 447.1 ps on ``out_block`` and 572.1 to 641.4 ps on
+``out_gain``; 473.0 to 679.8 ps on the scan outputs, whose chains end
+where the stitching by clock leaf leaves them; and 349.4 to 676.8 ps on
+the APB outputs, ``apb_pready`` the largest, on the 5 ns APB clock. In the
+views of release 1.0 the late clock-to-output at SS ranged from 340.7 to
+568.1 ps.
 
 13.3 Views check
 ----------------

@@ -454,3 +454,43 @@ rounds stopped on setup at or above zero. From commit c2cd5a0 the rounds go
 on until the routed wires meet both margins. The separate contribution of each
 method in the full flow was not measured, because each full run takes
 three hours; section 4 gives each one's estimate at the tree stage.
+
+6 Release 1.2
+=============
+
+Development run 6 (Development run 6) ran release 1.2's flow on the frozen
+outline, and the release run (Release 1.2 from a clean checkout) repeated
+it from a clean clone of commit 4dfda44. The sign-off command's power
+check gave the following figures, by group, against releases 1.0 and 1.1.
+
+.. table::
+
+   =============  ============  ============  ============  ======
+   Block (mW)     Release 1.0   Release 1.1   Release 1.2   Change
+                                                            on 1.1
+   =============  ============  ============  ============  ======
+   Clock          9.08          8.99          7.34          -1.65
+   Sequential     25.24         24.36         21.74         -2.62
+   Combinational  30.95         30.22         28.78         -1.44
+   Internal       40.71         39.30         34.90         -4.40
+   Switching      24.34         24.17         22.85         -1.32
+   Leakage, TT    0.22          0.10          0.12          +0.02
+   Block          65.27         63.57         57.87         -5.70
+   Leakage, SS    1.449         0.705         0.774         +0.069
+   =============  ============  ============  ============  ======
+
+The block's own power is 11.3% below release 1.0 and within the goal of
+58.7 mW, 0.83 mW to spare. The figures lie within 0.05 mW of development
+run 5's on the taller die. The routed database before the ECO measured
+59.54 mW, and the ECO's Vt recovery (24,717 cells one flavor up) and its
+three repair rounds took it to 57.87 mW. By role, the flip-flops draw
+21.74 mW, hold buffers 0.41 mW (3,398 cells), repair buffers 2.37 mW
+(3,310) and the other buffers 3.20 mW (2,184); by unit, the solver's
+registers draw 3.68 mW and the energy window's 2.66 mW (5.07 and 3.89 in
+release 1.1). The leakage at SS is 0.069 mW above release 1.1's, for the
+cause given in section 5 (7,378 SLVT cells against 6,534).
+
+The figure of each method of section 4 in the full flow was not measured
+on its own, because each full run takes over three hours; the methods'
+estimates at the tree stage are those of section 4.1, and the RTL changes
+were measured by unit as above.
