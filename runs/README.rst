@@ -41,6 +41,7 @@ is the global router's.
    release 1.1       sign-off, OPEN  +5.0      0         +12.1     0         0      16,354       release_1_1.rst
    development 5     sign-off, FAIL  +3.9      0         +11.6     0         0      16,137       development_5.rst
    development 6     sign-off, PASS  +5.0      0         +13.1     0         0      16,145       development_6.rst
+   release 1.2       sign-off, PASS  +5.0      0         +13.1     0         0      16,145       release_1_2.rst
    ================  ==============  ========  ========  ========  ========  =====  ===========  ====================
 
 WNS and TNS are in ps, and a dash marks a figure that the run did not
@@ -56,7 +57,8 @@ release 1.1's power work give the flow's own figures, since sign-off ran
 only its power check on the third and nothing on the second. Development
 run 5 failed only the die-area goal, on a die one row taller than the
 frozen outline; development run 6 ran the release 1.2 flow on the frozen
-outline and passed, the release bars included.
+outline and passed, the release bars included, and the release run of
+release 1.2 repeated it exactly from a clean clone.
 
 The floorplan check was shown failing once on a copy of a placed database
 with one macro turned and one reserve stripe removed:

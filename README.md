@@ -8,51 +8,56 @@ delivers the derotated symbols and a pilot-based gain estimate to the
 demapper at a fixed latency. It is one flat ASAP7 block with six 128x64
 two-port register files, controlled over APB3.
 
-![Routed design](runs/release_1_1.png)
+![Routed design](runs/release_1_2.png)
 
-The picture is the final layout of release 1.1 (`runs/release_1_1.rst`),
+The picture is the final layout of release 1.2 (`runs/release_1_2.rst`),
 drawn by `make picture` from its DEF: the three register-file pairs along
 the north edge, registers coloured by unit with the key below the die,
 other cells and fill grey, and the reserved M7 tracks hatched.
 
-The figures below come from the sign-off run of release 1.1, `make
-signoff` in a clean clone of commit 975152f (`runs/release_1_1.rst`).
-Release 1.0 (commit 29b4e96, `runs/release.rst`) is the earlier release;
-its figure is given where it differs.
+The figures below come from the release run of release 1.2, `make
+signoff` in a clean clone of commit 4dfda44 (`runs/release_1_2.rst`).
+Releases 1.1 (commit 975152f, `runs/release_1_1.rst`) and 1.0 (commit
+29b4e96, `runs/release.rst`) are the earlier releases.
 
-| Target | Specification | Release 1.1 | Release 1.0 | State |
-|---|---|---|---|---|
-| Throughput | 4 symbols a cycle | 4.0 | 4.0 | met |
-| Latency | fixed, at most 300 cycles | 209 in every run | 209 | met |
-| Core clock at SS, 0.63 V, 100 C, 5% OCV | 941 ps | setup slack +5.0 ps, TNS 0 | +7.5 ps | met |
-| Hold, every corner and mode | 0 ps | +12.1 ps (FF) | +9.4 ps | met |
-| APB clock | 5 ns | met in `func` | met | met |
-| Scan shift | 10 ns, 16 chains, scan_en timed | setup +2,785.9 ps at SS (scan_en), hold +12.1 ps at FF; 15 chains of 971 or 972 on clk, 601 on pclk, flushed | +2,703.9 ps | met |
-| Slew, capacitance, fanout | Liberty and SDC limits | none over | none over | met |
-| Clocks | tree built, port registers near the mean | core port registers within 10.4 ps of the mean in `func` (limit 47.1), 42.9 ps in `shift` (limit 500); clock-pin slew 30.3 ps | 19.1 and 41.5 ps | met |
-| Static IR drop | 3% per rail | 1.53% | 1.53% | met |
-| DRC, LVS | no error beyond a stock block's | 0 judged markers; LVS connectivity clean | the same | met |
-| Equivalence, gate-level simulation | final netlist equal to synthesis and RTL | equal; every run passes on both netlists | the same | met |
-| Vt mix | SLVT at most 32% | 5.5% | 13.9% | met |
-| Outline | frozen die 32,630 to 32,650 um^2, 1.6:1, 53% at placement | 228.528 x 142.830 um = 32,640.7 um^2 | the same | met, frozen |
-| M7 | at most two-thirds a region, a full-height third reserved | busiest region 28.2%, reserve of 1,200 tracks empty | 28.0% | met |
-| Cells | about 50,000 (estimate) | 104,884 synthesized, 117,855 placed | 116,045 placed | twice the estimate |
-| Coverage, mutants | 90%; sign-off bars | 99.8% lines, 98.8% branches; 100% and 85% of mutants | the same | met |
-| Four-state reset simulation | no unknown control output | pass, with a clock-gate model | pass | met |
-| Block power (workload, TT, less the register files' estimate) | at most 58.7 mW, 10% below release 1.0 | 63.57 mW (clock 8.99, sequential 24.36, combinational 30.22) | 65.27 mW | **open** in release 1.1; 57.85 mW in development run 5, on a die one row taller (Status) |
-| Leakage at SS, 100 C | reported | 0.705 mW (block), 0.773 mW (register files' view) | 1.449 mW | recorded |
-| Spare cells | about 1% of the cell area, fixed before placement | 132 groups of 13 cells, 165.5 um^2, all in place and unconnected | none | met |
+| Target | Specification | Release 1.2 | Release 1.1 | Release 1.0 | State |
+|---|---|---|---|---|---|
+| Throughput | 4 symbols a cycle | 4.0 | 4.0 | 4.0 | met |
+| Latency | fixed, at most 300 cycles | 209 in every run | 209 | 209 | met |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV | 941 ps | setup slack +5.0 ps, TNS 0 | +5.0 ps | +7.5 ps | met |
+| Hold, every corner and mode | 0 ps | +13.1 ps (FF) | +12.1 ps | +9.4 ps | met |
+| APB clock | 5 ns | met in `func` | met | met | met |
+| Scan shift | 10 ns, 16 chains, scan_en timed | setup +2,367.4 ps at SS (scan_en), hold +13.1 ps at FF; 15 chains of 979 or 980 on clk, 601 on pclk, flushed | +2,785.9 ps | +2,703.9 ps | met |
+| Slew, capacitance, fanout | Liberty and SDC limits | none over | none over | none over | met |
+| Clocks | tree built, port registers near the mean | core port registers within 33.3 ps of the mean in `func` (limit 47.1), 38.7 ps in `shift` (limit 500); clock-pin slew 48.9 ps (limit 60) | 10.4, 42.9 and 30.3 ps | 19.1, 41.5 and 31.2 ps | met |
+| Static IR drop | 3% per rail | 1.36% | 1.53% | 1.53% | met |
+| DRC, LVS | no error beyond a stock block's | 0 judged markers; LVS connectivity clean | the same | the same | met |
+| Equivalence, gate-level simulation | final netlist equal to synthesis and RTL | equal; every run passes on both netlists | the same | the same | met |
+| Vt mix | SLVT at most 32% | 6.6% | 5.5% | 13.9% | met |
+| Outline | frozen die 32,630 to 32,650 um^2, 1.6:1, 53% at placement | 228.528 x 142.830 um = 32,640.7 um^2, 521 rows, 53.3% | the same | the same | met, frozen |
+| M7 | at most two-thirds a region, a full-height third reserved | busiest region 30.6%, reserve of 1,200 tracks empty | 28.2% | 28.0% | met |
+| Cells | about 50,000 (estimate) | 104,439 synthesized, 111,786 placed | 117,855 placed | 116,045 placed | twice the estimate |
+| Coverage, mutants | 90%; sign-off bars | 99.8% lines, 98.9% branches; 100% and 85% of mutants | 99.8%, 98.8% | the same | met |
+| Four-state reset simulation | no unknown control output | pass, with a clock-gate model | pass | pass | met |
+| Block power (workload, TT, less the register files' estimate) | at most 58.7 mW, 10% below release 1.0 | 57.87 mW (clock 7.34, sequential 21.74, combinational 28.78) | 63.57 mW | 65.27 mW | met |
+| Leakage at SS, 100 C | reported | 0.774 mW (block), 0.773 mW (register files' view) | 0.705 mW | 1.449 mW | recorded |
+| Spare cells | about 1% of the cell area, fixed before placement | 132 groups of 13 cells, 165.5 um^2, all in place and unconnected | the same | none | met |
 
 ## Status
 
-Release 1.2 is in work. It changes the RTL for power, for the first time
-since the freeze, and the flow, and it has not yet had its release run.
-Release 1.1 (commit 975152f) is not signed off, because its block power
-(63.57 mW) missed the goal of 58.7 mW. Release 1.0 (commit 29b4e96) stays
-the last release with SIGNOFF PASS, and both still build from their
-commits. The table above gives release 1.1's sign-off figures.
+Release 1.2 is commit 4dfda44. From a clean clone with an empty build
+folder and 6 threads, `make signoff` (with `--record`) gave SIGNOFF PASS, every
+project check passed and failed on its faulty input, `make views` and its
+check passed, `signoff run --release` gave SIGNOFF PASS (29 checks, nothing pending), and `signoff
+lock` passed (`runs/release_1_2.rst`). Release 1.2 is the first release
+since 1.0 with SIGNOFF PASS. Releases 1.1 (975152f, block power 63.57 mW
+against the goal of 58.7) and 1.0 (29b4e96) still build from their
+commits. Commits after 4dfda44 change the run records, the documents and
+`.ci/run` (a fallback for a Python that refuses packages of its own), and
+no stage or view input.
 
-The changes of release 1.2 are the following.
+Release 1.2 changes the RTL for power, for the first time since the
+freeze, and the flow:
 
 - RTL (commit ee5bd73, frozen again there, specification section 15): the
   divider's 17 stages are clocked through clock gates opened by a valid
@@ -64,27 +69,20 @@ The changes of release 1.2 are the following.
   was reviewed before it was committed (`doc/design_review.rst`, section
   2), and four mutants that only add clock pulses are proved equivalent by
   SBY (`make mutant-proofs`).
-- Flow (commits c085f35, 220f803 and c2cd5a0): BUFx4 clock leaves and a
-  BUFx8 trunk, scan chains stitched again by clock leaf after the tree
-  (7,111 of release 1.1's 8,089 hold buffers lay on scan links between
-  leaves), synthesis buffers with more than 150 ps of placed slack removed
-  before repair, power recovery after the tree, the outline held at its
-  frozen 521 rows, ECO rounds that also reroute their neighbours' nets and
-  stop only on both margins.
+- Flow (commits c085f35, 220f803, c2cd5a0 and 4dfda44): BUFx4 clock leaves
+  and a BUFx8 trunk, scan chains stitched again by clock leaf after the
+  tree (7,111 of release 1.1's 8,089 hold buffers lay on scan links
+  between leaves), synthesis buffers with more than 150 ps of placed slack
+  removed before repair, power recovery after the tree, the outline held
+  at its frozen 521 rows, ECO rounds that also reroute their neighbours'
+  nets, stop only on both margins, and route again after DRT-1231 with the
+  wires of the named pins' nets removed.
 
-Development run 5 (`runs/development_5.rst`) ran these changes to the end
-on a die one row taller than the frozen outline, which commit 220f803
-corrects. Development run 6 (`runs/development_6.rst`) ran the flow of
-commit 4dfda44 on the frozen outline: `make signoff --record` gave
-SIGNOFF PASS (28 checks), every project check passed and failed on its
-faulty input, CI's constraint and floorplan checks passed on its placed
-database, `signoff run --release` gave SIGNOFF PASS with nothing pending,
-and `signoff lock` passed. Its ECO needed commit 4dfda44, which routes a
-round again after DRT-1231 with the wires of the named pins' nets removed.
-Its block power by group is given in the following table (`runs/power.rst`,
-sections 4 and 5).
+The block power by group, as the sign-off command's power check measured
+it with the workload at TT, is given in the following table
+(`runs/power.rst`, sections 4 to 6, with each method's figure).
 
-| Group | Release 1.0 (mW) | Release 1.1 (mW) | Development run 6 (mW) |
+| Group | Release 1.0 (mW) | Release 1.1 (mW) | Release 1.2 (mW) |
 |---|---|---|---|
 | Clock | 9.08 | 8.99 | 7.34 |
 | Sequential | 25.24 | 24.36 | 21.74 |
@@ -92,19 +90,27 @@ sections 4 and 5).
 | Block | 65.27 | 63.57 | 57.87 (-11.3% on release 1.0) |
 | Leakage at SS, 100 C | 1.449 | 0.705 | 0.774 |
 
-Open:
+Closed: every target of the table above, the block power goal among them,
+and `signoff/pending` is empty.
 
-- The release run of release 1.2 (`make signoff --record`, `make views`
-  and its check, `signoff run --release`, `signoff lock` from a clean
-  clone of commit 4dfda44 with an empty build folder and 6 threads) was
-  started after development run 6's views check had passed, and has not
-  ended at this commit.
+Open and noticed:
+
 - The ECO met its setup margin of 5 ps only in its third and last round
   (+3.1, +3.7, then +5.04 ps on the extracted wires), since each round's
-  routing took 1.3 to 1.9 ps from its repair's estimate.
+  routing took 1.3 to 1.9 ps from its repair's estimate. A flow change
+  that aims the repair above the margin was not made in this release.
 - The leakage at SS rose by 0.069 mW over release 1.1 (7,378 SLVT cells
   against 6,534), from the repair buffers that the global route added on
-  nets that the removed synthesis buffers left long.
+  nets that the removed synthesis buffers left long (261 nets over the
+  slew limit after global routing, against 17 in release 1.1).
+- In `func` the core port registers lie within 33.3 ps of the mean clock
+  arrival (10.4 ps in release 1.1, limit 47.1), and the mean arrival at SS
+  is 288.7 ps (252 in release 1.0), from the BUFx4 leaves and BUFx8 trunk.
+- Shift-mode setup at SS fell from +2,785.9 to +2,367.4 ps (more clock
+  gates on `scan_en`).
+- The contribution of each power method in the full flow was not measured
+  on its own, because a full run takes over three hours. `runs/power.rst`
+  section 4 gives each one's estimate at the tree stage.
 
 ## Hand-off views
 
@@ -137,11 +143,16 @@ failing on nine faulty copies.
 - The block synthesizes to about 105,000 cells, twice the planned 50,000,
   at every window length. The eight derotators, the eight lane term units
   and the solver's multiplier and divider hold most of the logic
-  (`runs/window_taps.rst`). The outline was derived again from the netlist.
-- The routing of each ECO round moves hold at FF by several ps against the
-  round's estimate (10.0 to 1.1 ps in release 1.1's first round, as the
-  router also moves neighbouring wires), so the rounds stop only on the
-  extracted figures, and a stage can take up to three rounds.
+  (`runs/window_taps.rst`). The floorplan holds the frozen outline at 521
+  rows whatever the netlist's area.
+- The routing of each ECO round moves hold at FF and setup at SS by
+  several ps against the round's estimate (hold 10.0 to 1.1 ps in release
+  1.1's first round, setup 5.0 to 3.1 ps in release 1.2's), as the router
+  also moves neighbouring wires. The rounds stop only on the extracted
+  figures, and release 1.2's stage met its setup margin only in the third
+  and last round. Its detailed route can stop with DRT-1231 on a pin that
+  the round did not touch, and it is then run again with that cell's nets
+  unrouted (once in release 1.2).
 - `write_timing_model` ignores timing derates, so the views' arcs are set
   from the derated flat timing of the same session, and the views check
   compares them with a separate timing run. The models' own clock tree
@@ -233,11 +244,14 @@ It runs the model's unit tests, the four-state reset simulation and
 at 8 jobs, beside the flow through global placement with its checks
 (unconstrained endpoints in every mode, unmatched constraints, macro
 legality, supply connections, floorplan and scan targets) and `signoff run
---early` on the globally placed database. On a clean clone of commit
-220f803, the last commit that changes what CI runs, with an empty HOME and
-environment it passed in 35 minutes (2,089 s), beside a development run on
-the same machine, against the 20 aimed at. The flow through global placement, now with the
-spare cells, is most of it (synthesis 5 minutes, global placement 30).
+--early` on the globally placed database. `.ci/run` installs pytest, in a
+virtual environment in the build folder where the Python on the PATH
+refuses packages of its own. On a clean clone of commit fd43b49 with the
+`.ci/run` of commit 25d692c, the last change to what CI runs, with an
+empty HOME and environment and only the system's Python on the PATH, it
+passed in 44 minutes (2,664 s), at low priority beside the release run of
+release 1.2, against the 20 aimed at. The flow through global placement
+is most of it (synthesis 5 minutes, global placement 30).
 
 The sign-off of the level, from a clean checkout:
 
@@ -251,11 +265,12 @@ and the leakage at SS, 100 C), `make worst-paths`, `make picture`, the
 layout checks (Vt mix, outline, utilization), the M7 report, `make
 unit-report`, `make spare-check`, the scan flush of the final netlist, the
 four-state reset simulation, `make views-check` and `make bad-inputs`,
-which requires each check to fail on a faulty copy of its input. With 6 threads it took 3 hours 21 minutes in the run of
-release 1.1, 149 of them to GDS; detailed routing and the ECO stage each
-need about 18 GB, so two flow runs at once must stay out of those stages
-together (two ECO stages beside a detailed route ran out of the machine's
-47 GB in this work).
+which requires each check to fail on a faulty copy of its input. With 6
+threads it took 3 hours 40 minutes in the release run of release 1.2, 168
+of them to GDS.
+Detailed routing and the ECO stage each need about 20 GB, so two flow runs
+at once must stay out of those stages together (two ECO stages beside a
+detailed route ran out of the machine's 47 GB in this work).
 
 The release, after `make signoff` and `make views` in the same clone:
 
