@@ -101,7 +101,7 @@ Open and noticed:
   that aims the repair above the margin was not made in this release.
 - The leakage at SS rose by 0.069 mW over release 1.1 (7,378 SLVT cells
   against 6,534), from the repair buffers that the global route added on
-  nets that the removed synthesis buffers left long (261 nets over the
+  nets that the removed synthesis buffers left long (271 nets over the
   slew limit after global routing, against 17 in release 1.1).
 - In `func` the core port registers lie within 33.3 ps of the mean clock
   arrival (10.4 ps in release 1.1, limit 47.1), and the mean arrival at SS
