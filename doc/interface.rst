@@ -57,7 +57,7 @@ The registers are listed in the following table.
 =========  ================  ======  ===========  ==============================================
 Offset     Name              Access  Reset        Fields
 =========  ================  ======  ===========  ==============================================
-0x000      CTRL              RW      0x0          [0] APPLY
+0x000      CTRL              RW      0x0          [0] APPLY, [8] ERROR
 0x004      ENERGY_SCALE      RW      0x8          [3:0] shift of I^2 + Q^2
 0x008      PILOT_SPACING     RW      0x20         [7:0] pilot spacing in valid symbols
 0x010+4i   WEIGHT[i]         RW      see below    [5:0] window weight w(i), i = 0 .. M
@@ -68,6 +68,14 @@ Offset     Name              Access  Reset        Fields
 0x10C      PILOT_SLIPS       RO      0x0          [15:0] pilot slips
 0x110      LOAD              RO      0x0          [23:0] block of the last load, [31:24] load count
 =========  ================  ======  ===========  ==============================================
+
+CTRL.ERROR is a sticky record of bus errors. Every access that completes
+with ``apb_pslverr`` = 1 sets it, and it reads 1 from the next access on.
+The erroring access itself still reads 0 and changes nothing else. A write
+of CTRL with bit 8 = 1 clears it and a write with bit 8 = 0 leaves it as it
+is, and either write acts on CTRL.APPLY as described in section 3. The APB
+reset clears CTRL.ERROR and the core reset leaves it unchanged. CTRL.ERROR
+is present from release 1.3 on, and earlier releases read bit 8 as 0.
 
 WEIGHT[0] resets to 64 - 12M, clamped to 0 .. 63, and WEIGHT[1] to WEIGHT[M]
 to 6, so the weights sum to 64 for M up to 5. WEIGHT[i] for i > M is not
@@ -159,6 +167,19 @@ The outcome of every case is given in the following table.
 +------------------------------------+--------------------------------------------------------------------+
 | The core requests the applied copy | The request waits and is answered after the APB reset, with the    |
 | while the APB side is in reset     | applied copy at its defaults.                                      |
++------------------------------------+--------------------------------------------------------------------+
+| An access that completes with an   | CTRL.ERROR is set at the completing edge of the erroring access    |
+| error and a write of CTRL with bit | and cleared at that of the write, so the later of the two decides. |
+| 8 = 1 in back-to-back accesses     | A read of CTRL in the access after the error returns ERROR = 1.    |
++------------------------------------+--------------------------------------------------------------------+
+| CTRL is written with bits 0 and 8  | CTRL.ERROR is cleared, and the write acts on CTRL.APPLY as any     |
+| both 1 while a transfer is in      | other write of 1, queuing one apply as described in section 3.     |
+| flight                             |                                                                    |
++------------------------------------+--------------------------------------------------------------------+
+| The APB reset asserts during an    | CTRL.ERROR is 0 from the first pclk edge of the reset. The access  |
+| access                             | takes wait states and completes after the reset with the outcome   |
+|                                    | of its address then, and it sets CTRL.ERROR only if that           |
+|                                    | completion has apb_pslverr = 1.                                    |
 +------------------------------------+--------------------------------------------------------------------+
 | THETA, KAPPA, GAIN, PILOT_SLIPS or | The read returns the value from before the update. The five        |
 | LOAD is read in the pclk cycle in  | registers always hold one complete set, but two reads can return   |
