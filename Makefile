@@ -20,6 +20,13 @@ NETLIST   ?= $(SYNTH_OUT)
 OPENROAD   = openroad -threads $(THREADS) -exit -no_init
 SDC_FILES  = $(sort $(wildcard constraints/*.sdc))
 
+# The checks, views and sign-off act on the released layout, which from
+# release 1.3 is the metal-only change on release 1.2's layout.
+ECO_FLOW     ?= build/eco/flow
+FINAL_DIR    ?= $(ECO_FLOW)
+SIGNOFF_NAME ?= $(DESIGN_NAME)_eco
+SIGNOFF_DIR  ?= build/signoff/$(SIGNOFF_NAME)
+
 .PHONY: all synth floorplan macros pins taps scan grid spares global_place place ci-flow check-floorplan early clean-flow FORCE
 
 all: place
@@ -155,7 +162,6 @@ fourstate:
 include flow/back_end.mk
 
 KLAYOUT      ?= klayout
-STREAM_LYT    = $(FLOW_DIR)/final.lyt
 STREAM_LEFS   = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
                 $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
                 $(ADDITIONAL_LEFS)
@@ -186,17 +192,17 @@ final:        $(FLOW_DIR)/final.gds
 # klayout finds the LEFs relative to the DEF's folder, so the technology file
 # is written there. The register file has no layout of its own, and its cell
 # passes empty under GDS_ALLOW_EMPTY.
-$(STREAM_LYT): $(PLATFORM_DIR)/KLayout/asap7.lyt
+%/final.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py \
-	    --template $< --output $@ --reference-dir $(FLOW_DIR) \
+	    --template $< --output $@ --reference-dir $* \
 	    --lef-files $(STREAM_LEFS)
 
-$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb $(STREAM_LYT)
-	$(KLAYOUT) -zz -rd design_name=$(DESIGN_NAME) -rd in_def=$(FLOW_DIR)/final.def \
+%/final.gds: %/final.odb %/final.lyt
+	$(KLAYOUT) -zz -rd design_name=$(DESIGN_NAME) -rd in_def=$*/final.def \
 	    -rd in_files="$(STREAM_CELLS)" -rd seal_file= -rd layer_map= \
-	    -rd out_file=$(FLOW_DIR)/final.partial.gds -rd tech_file=$(STREAM_LYT) \
-	    -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(FLOW_DIR)/logs/final_gds.log
-	mv $(FLOW_DIR)/final.partial.gds $@
+	    -rd out_file=$*/final.partial.gds -rd tech_file=$*/final.lyt \
+	    -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $*/logs/final_gds.log
+	mv $*/final.partial.gds $@
 
 # ------------------------------------------------------------------------------
 # Hand-off views
@@ -214,71 +220,77 @@ include eco/eco.mk
 # Project checks
 # ------------------------------------------------------------------------------
 
-.PHONY: layout-checks flow-timing power-report worst-paths picture unit-report scan-flush spare-table spare-check bad-inputs signoff
+.PHONY: layout-checks flow-timing power-report worst-paths picture unit-report scan-flush spare-table spare-check spare-in-use bad-inputs signoff
 
-layout-checks: $(FLOW_DIR)/final.odb
+layout-checks: $(FINAL_DIR)/final.odb
 	INPUT=$< STARTING=$(FLOW_DIR)/6_scan.odb $(OPENROAD) scripts/layout_checks.tcl 2>&1 \
-	    | tee $(FLOW_DIR)/logs/layout_checks.log
+	    | tee $(FINAL_DIR)/logs/layout_checks.log
 
 # The flow's own slack of the final design, one mode and one corner a session
-flow-timing: $(FLOW_DIR)/final.odb
+flow-timing: $(FINAL_DIR)/final.odb
 	for mode in func shift; do \
 	    for corner in "slow SS" "typical TT" "fast FF"; do \
-	        CORNERS="$$corner" MODE_SDC=constraints/$$mode.sdc SPEF=$(FLOW_DIR)/final.spef INPUT=$< \
-	            $(OPENROAD) scripts/flow_timing.tcl > $(FLOW_DIR)/logs/flow_timing_$${mode}_$${corner#* }.log 2>&1 || exit 1; \
-	        grep "^flow timing" $(FLOW_DIR)/logs/flow_timing_$${mode}_$${corner#* }.log || exit 1; \
+	        CORNERS="$$corner" MODE_SDC=constraints/$$mode.sdc SPEF=$(FINAL_DIR)/final.spef INPUT=$< \
+	            $(OPENROAD) scripts/flow_timing.tcl > $(FINAL_DIR)/logs/flow_timing_$${mode}_$${corner#* }.log 2>&1 || exit 1; \
+	        grep "^flow timing" $(FINAL_DIR)/logs/flow_timing_$${mode}_$${corner#* }.log || exit 1; \
 	    done; \
-	done | tee $(FLOW_DIR)/reports/flow_timing.rpt
+	done | tee $(FINAL_DIR)/reports/flow_timing.rpt
 
 # Sign-off power by group, role and unit, and the leakage at SS, 100 C
-power-report: $(FLOW_DIR)/final.odb
-	python3 scripts/power_breakdown.py build/signoff/$(DESIGN_NAME)/report.json \
-	    build/signoff/$(DESIGN_NAME)/power/instances.tsv | tee $(FLOW_DIR)/reports/power.rpt
-	INPUT=$< CORNERS="slow SS" $(OPENROAD) scripts/leakage.tcl > $(FLOW_DIR)/logs/leakage.log 2>&1
-	grep "^leakage at SS" $(FLOW_DIR)/logs/leakage.log | tee -a $(FLOW_DIR)/reports/power.rpt
+power-report: $(FINAL_DIR)/final.odb
+	python3 scripts/power_breakdown.py $(SIGNOFF_DIR)/report.json \
+	    $(SIGNOFF_DIR)/power/instances.tsv | tee $(FINAL_DIR)/reports/power.rpt
+	INPUT=$< CORNERS="slow SS" $(OPENROAD) scripts/leakage.tcl > $(FINAL_DIR)/logs/leakage.log 2>&1
+	grep "^leakage at SS" $(FINAL_DIR)/logs/leakage.log | tee -a $(FINAL_DIR)/reports/power.rpt
 
 # Worst setup path at SS and hold path at FF of sign-off, in each mode
 worst-paths:
-	python3 scripts/worst_paths.py build/signoff/$(DESIGN_NAME)/timing | tee $(FLOW_DIR)/reports/worst_paths.rpt
+	python3 scripts/worst_paths.py $(SIGNOFF_DIR)/timing | tee $(FINAL_DIR)/reports/worst_paths.rpt
 
 # Layout picture with the registers coloured by unit
-picture: $(FLOW_DIR)/final.odb
-	$(KLAYOUT) -zz -r flow/picture.py -rd source=$(FLOW_DIR)/final.def -rd image=$(FLOW_DIR)/final.png
+picture: $(FINAL_DIR)/final.odb
+	$(KLAYOUT) -zz -r flow/picture.py -rd source=$(FINAL_DIR)/final.def -rd image=$(FINAL_DIR)/final.png
 
-unit-report: $(FLOW_DIR)/final.odb
-	INPUT=$< $(OPENROAD) scripts/unit_report.tcl 2>&1 | tee $(FLOW_DIR)/logs/unit_report.log
+unit-report: $(FINAL_DIR)/final.odb
+	INPUT=$< $(OPENROAD) scripts/unit_report.tcl 2>&1 | tee $(FINAL_DIR)/logs/unit_report.log
 
-m7-report: $(FLOW_DIR)/final.odb
-	INPUT=$< $(OPENROAD) scripts/m7_report.tcl 2>&1 | tee $(FLOW_DIR)/logs/m7_report.log
+m7-report: $(FINAL_DIR)/final.odb
+	INPUT=$< $(OPENROAD) scripts/m7_report.tcl 2>&1 | tee $(FINAL_DIR)/logs/m7_report.log
 
-scan-flush: $(FLOW_DIR)/final.odb
-	bash tests/scan_flush/run.sh $(FLOW_DIR)/final.v build/scan_flush 2>&1 | tee $(FLOW_DIR)/logs/scan_flush.log
+scan-flush: $(FINAL_DIR)/final.odb
+	bash tests/scan_flush/run.sh $(FINAL_DIR)/final.v build/scan_flush 2>&1 | tee $(FINAL_DIR)/logs/scan_flush.log
 
 # Spare-cell locations as placed, and the final layout held to them
 spare-table: $(FLOW_DIR)/7_spares.odb
 	INPUT=$< OUTPUT=doc/spare_cells.csv $(OPENROAD) scripts/spare_table.tcl
 
-spare-check: $(FLOW_DIR)/final.odb
-	INPUT=$< TABLE=doc/spare_cells.csv $(OPENROAD) scripts/spare_check.tcl 2>&1 | tee $(FLOW_DIR)/logs/spare_check.log
+spare-check: $(FINAL_DIR)/final.odb
+	INPUT=$< TABLE=doc/spare_cells.csv TAKEN=doc/spare_cells_in_use.txt $(OPENROAD) scripts/spare_check.tcl 2>&1 \
+	    | tee $(FINAL_DIR)/logs/spare_check.log
+
+# Spares that the metal-only change takes into use, as its patch script chose
+spare-in-use: $(ECO_FLOW)/eco_netlist.odb
+	{ echo "# Generated by eco/error_flag.tcl (make spare-in-use): spares in use from release 1.3"; \
+	  cat $(ECO_FLOW)/spares_taken.txt; } > doc/spare_cells_in_use.txt
 
 # Each project check must fail on a faulty copy of its input.
 BAD_DIR = build/bad
 
-bad-inputs: $(FLOW_DIR)/final.odb
+bad-inputs: $(FINAL_DIR)/final.odb
 	@mkdir -p $(BAD_DIR)
 	INPUT=$< OUTPUT=$(BAD_DIR)/bad.odb $(OPENROAD) scripts/bad_layout.tcl 2>&1 | tee $(BAD_DIR)/bad_layout.log
 	! INPUT=$(BAD_DIR)/bad.odb STARTING=$(FLOW_DIR)/6_scan.odb $(OPENROAD) scripts/layout_checks.tcl 2>&1 \
 	    | tee $(BAD_DIR)/layout_checks.log
 	! INPUT=$(BAD_DIR)/bad.odb $(OPENROAD) scripts/m7_report.tcl 2>&1 | tee $(BAD_DIR)/m7_report.log
 	! INPUT=$(BAD_DIR)/bad.odb $(OPENROAD) scripts/unit_report.tcl 2>&1 | tee $(BAD_DIR)/unit_report.log
-	! INPUT=$(BAD_DIR)/bad.odb TABLE=doc/spare_cells.csv $(OPENROAD) scripts/spare_check.tcl 2>&1 \
+	! INPUT=$(BAD_DIR)/bad.odb TABLE=doc/spare_cells.csv TAKEN=doc/spare_cells_in_use.txt $(OPENROAD) scripts/spare_check.tcl 2>&1 \
 	    | tee $(BAD_DIR)/spare_check.log
 	grep -q "^spare_check: FAIL, [0-9]* faults" $(BAD_DIR)/spare_check.log
-	grep -v "^clk" build/signoff/$(DESIGN_NAME)/power/instances.tsv > $(BAD_DIR)/instances.tsv
-	! python3 scripts/power_breakdown.py build/signoff/$(DESIGN_NAME)/report.json $(BAD_DIR)/instances.tsv \
+	grep -v "^clk" $(SIGNOFF_DIR)/power/instances.tsv > $(BAD_DIR)/instances.tsv
+	! python3 scripts/power_breakdown.py $(SIGNOFF_DIR)/report.json $(BAD_DIR)/instances.tsv \
 	    > $(BAD_DIR)/power_breakdown.log 2>&1
 	grep -q "^FAIL clock" $(BAD_DIR)/power_breakdown.log
-	bash tests/scan_flush/break_check.sh $(FLOW_DIR)/final.v $(BAD_DIR)/scan_flush 2>&1 \
+	bash tests/scan_flush/break_check.sh $(FINAL_DIR)/final.v $(BAD_DIR)/scan_flush 2>&1 \
 	    | tee $(BAD_DIR)/scan_flush.log
 	bash tests/fourstate/break_check.sh rtl $(BAD_DIR)/fourstate 2>&1 \
 	    | tee $(BAD_DIR)/fourstate.log
@@ -289,14 +301,17 @@ bad-inputs: $(FLOW_DIR)/final.odb
 # Sign-off
 # ------------------------------------------------------------------------------
 
-# The flow is built to GDS first. Then the command and every project check
-# run to their verdicts, each whatever the others gave.
+# The base is built to GDS and held to release 1.2's, and the metal-only
+# change is made on it. Then the command and every project check run to
+# their verdicts, each whatever the others gave.
 SIGNOFF_JOBS ?= 8
 
 signoff:
 	$(MAKE) final
+	$(MAKE) base-check
+	$(MAKE) eco-synth eco-layout
 	status=0; \
-	signoff run signoff/tramore_cpr.toml -j $(SIGNOFF_JOBS) --record 2>&1 | tee $(FLOW_DIR)/logs/signoff.log \
+	signoff run signoff/$(SIGNOFF_NAME).toml -j $(SIGNOFF_JOBS) --record 2>&1 | tee $(FINAL_DIR)/logs/signoff.log \
 	    || status=1; \
 	for check in flow-timing power-report worst-paths picture layout-checks m7-report unit-report spare-check scan-flush fourstate views-check bad-inputs; do \
 	    $(MAKE) $$check || { echo "make signoff: $$check failed"; status=1; }; \

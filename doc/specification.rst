@@ -782,6 +782,10 @@ valid bits alone (section 5.6), and each of these registers is written
 before it is read. The rotating delay banks all load while the core reset
 is asserted (section 3.2).
 
+From release 1.3 the APB side has one register outside this scheme,
+``CTRL.ERROR`` (section 16), which holds its value through its own logic on
+the ungated ``pclk``, because it is built from a spare flip-flop.
+
 11.2 Scan
 ---------
 
@@ -797,8 +801,12 @@ Chains     Clock         Contents
 =========  ============  ===================================================
 
 No chain mixes clocks, so no lockup latch is needed. The flip-flops of the
-two reset synchronizers are the only ones left out, because they have an
-asynchronous reset and no scan equivalent. The ``tcpr_sync`` flip-flops are
+two reset synchronizers are left out, because they have an asynchronous
+reset and no scan equivalent. From release 1.3 the flip-flop of
+``CTRL.ERROR`` is also outside the chains, because it is a spare
+``DFFHQNx1`` without scan (section 16). It can be neither loaded nor
+observed by scan, so its set and clear logic and its path into
+``apb_prdata[8]`` are not covered by scan patterns. The ``tcpr_sync`` flip-flops are
 scanned, and each first stage is followed in its chain by its own second
 stage, so its output drives nothing outside the synchronizer and no chain
 ends on it. The chains are stitched by location after global placement.
@@ -813,10 +821,14 @@ After a shift each scan flip-flop holds the value shifted into it. The
 solver's schedule, its coefficient register, the divider's valid pipeline
 and the select rings of the rotating delay banks are then arbitrary, and a
 division in flight is lost. A ring left with no bit or two bits set writes
-no bank or two banks in a cycle. A core reset of the
-minimum length of section 9.5 must follow the last shift before the block is
-used in ``func``. The reset clears the schedule and the valid pipeline and
-sets each ring to its first bank. The
+no bank or two banks in a cycle. The APB side holds shifted values too, in
+its staging registers, the applied copy, the queued apply and, from release
+1.3, ``CTRL.ERROR``, which keeps updating from the APB pins during a shift.
+A core reset and an APB reset, each of the minimum length of section 9.5,
+must therefore follow the last shift before the block is used in ``func``.
+The core reset clears the schedule and the valid pipeline and sets each ring
+to its first bank, and the APB reset returns every APB register to its
+reset value. The
 divider stages need no reset because a division writes each stage before its
 quotient is read.
 
@@ -1138,3 +1150,68 @@ and 98.9% of the branches (347 of 351) of the changed RTL, with the same
 points missed as before, and the outline of section 12.1 still holds the
 netlist at 54% utilization after placement. The RTL is frozen again at the
 commit that carries the change.
+
+16 Release 1.3 metal-only change
+================================
+
+16.1 Function
+-------------
+
+Release 1.3 adds ``CTRL.ERROR`` (bit 8 of CTRL), a sticky record of APB
+errors, described with the register map in the interface document
+(Tramore-CPR ports and registers, sections 2 and 5). ``apb_pwdata[8]``
+becomes a read input. Nothing else in the function changes.
+
+The change is made in the metal layers alone, on the spare cells that
+release 1.1 placed (section 12 and the integration notes, section 14). The
+sources of release 1.2 stay frozen, so that the flow still builds release
+1.2's layout from them. The RTL change and the matching changes of the
+model, the bench and the case generator are patches in ``eco/``, which
+``make eco-source`` applies to a copy of the sources. The cases of the
+copy are generated again by its own model.
+
+16.2 Logic
+----------
+
+The flag is a ``pclk`` register with a synchronous clear by the APB reset.
+Its next value is
+
+   ERROR' = (psel & penable & apb_rst_n & pslverr) | (ERROR & ~clear & apb_rst_n)
+
+   clear  = psel & penable & pwrite & apb_rst_n & aligned & (word = CTRL) & pwdata[8]
+
+where ``pslverr`` is the registered error response of the access in
+progress, and read data bit 8 takes ``ERROR`` on a read of CTRL. The gates
+are taken from two spare groups, listed in the following table with the
+nets of release 1.2 that they read.
+
+==========  =========  ================================================================
+Spare       Cell       Function
+==========  =========  ================================================================
+nand2       NAND2x1    not (pwdata[8] and the aligned write access)
+inv_a       INVx1      ERROR from the flip-flop's inverted output
+oai21       OAI21x1    not (ERROR and not clear), with the CTRL decode
+inv_b       INVx2      ERROR and not clear
+nor2        NOR2x1     penable, reset and pslverr together
+mux_and     AO22x1     next value of ERROR, with psel and the reset
+flop        DFFHQNx1   ERROR, inverted, on an ungated ``pclk`` leaf
+nor2        NOR2x1     ERROR on a read of CTRL (second group)
+aoi21       AOI21x1    read data bit 8, inverted, with the read enable (second group)
+inv_a       INVx1      read data bit 8 into ``apb_prdata[8]``'s register (second group)
+==========  =========  ================================================================
+
+16.3 Layout
+-----------
+
+The base is release 1.2's final layout, rebuilt by the frozen flow and
+required to equal the release's byte for byte (database, DEF and netlist).
+``eco/error_flag.tcl`` chooses the spare group nearest the mean of the
+``apb_pwdata[8]`` pin and the gates that drive the flag's inputs, and for
+the read logic the group nearest read data bit 8's register. The flip-flop
+joins the ungated ``pclk`` leaf whose buffer is nearest. No cell is added,
+removed, moved or resized. The spares in use leave their tie nets, and
+every net whose pins change is routed again by ``eco/route_patch.tcl`` on
+M2 to M5, in a session in which every other net is held as fixed wiring.
+V5 and the layers from M6 up are unchanged. The change has its own sign-off
+configuration, which includes the same limits and holds all of this by its
+frozen table against the base.

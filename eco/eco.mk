@@ -45,3 +45,56 @@ $(ECO_SRC)/applied: $(ECO_DIR)/hash/source
 # synthesis as the base.
 eco-synth: $(ECO_SRC)/applied
 	$(MAKE) synth FLOW_DIR=$(ECO_FLOW) RTL_DIR=$(abspath $(ECO_SRC)/rtl)
+
+# ------------------------------------------------------------------------------
+# Base
+# ------------------------------------------------------------------------------
+
+# The base is release 1.2's final layout, built by the frozen flow. It must
+# equal the release's, byte for byte.
+.PHONY: base-check eco-layout
+
+base-check: $(FLOW_DIR)/final.odb
+	cd $(FLOW_DIR) && grep -v "^#" $(CURDIR)/eco/base.sha256 | sha256sum --check --strict -
+
+# ------------------------------------------------------------------------------
+# Patch stages
+# ------------------------------------------------------------------------------
+
+# Like the flow's stages, each reruns only when the content of an input
+# changes.
+$(ECO_DIR)/hash/%: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ECO_DIR)/hash/netlist: $(FLOW_DIR)/final.odb eco/error_flag.tcl flow/load.tcl flow/config.mk
+$(ECO_DIR)/hash/route:   $(ECO_DIR)/hash/netlist eco/route_patch.tcl
+$(ECO_DIR)/hash/splice:  $(ECO_DIR)/hash/route eco/splice_def.py
+$(ECO_DIR)/hash/finish:  $(ECO_DIR)/hash/splice eco/finish.tcl $(SDC_FILES)
+
+# The patch script takes the spares and writes the netlist with the changed
+# nets unrouted.
+$(ECO_FLOW)/eco_netlist.odb: $(ECO_DIR)/hash/netlist
+	@mkdir -p $(ECO_FLOW)/logs
+	INPUT=$(FLOW_DIR)/final.odb OUTPUT=$@ $(OPENROAD) eco/error_flag.tcl 2>&1 \
+	    | tee $(ECO_FLOW)/logs/eco_netlist.log
+
+# Changed nets are routed on M2 to M5 with every other wire held.
+$(ECO_FLOW)/routed_patch.def: $(ECO_DIR)/hash/route $(ECO_FLOW)/eco_netlist.odb
+	@mkdir -p $(ECO_FLOW)/reports
+	INPUT=$(ECO_FLOW)/eco_netlist.def OUTPUT=$@.partial $(OPENROAD) eco/route_patch.tcl 2>&1 \
+	    | tee $(ECO_FLOW)/logs/route_patch.log
+	grep "Number of violations" $(ECO_FLOW)/logs/route_patch.log | tail -1 | grep -q "= 0\.$$"
+	mv $@.partial $@
+
+$(ECO_FLOW)/patched.def: $(ECO_DIR)/hash/splice $(ECO_FLOW)/routed_patch.def
+	python3 eco/splice_def.py $(ECO_FLOW)/eco_netlist.def $(ECO_FLOW)/routed_patch.def \
+	    $(ECO_FLOW)/changed_nets.txt $@.partial
+	mv $@.partial $@
+
+$(ECO_FLOW)/final.odb: $(ECO_DIR)/hash/finish $(ECO_FLOW)/patched.def
+	INPUT=$(ECO_FLOW)/patched.def OUTPUT=$@ $(OPENROAD) eco/finish.tcl 2>&1 \
+	    | tee $(ECO_FLOW)/logs/finish.log
+
+eco-layout: $(ECO_FLOW)/final.gds

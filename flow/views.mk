@@ -3,12 +3,12 @@
 # ==============================================================================
 
 VIEWS_DIR     ?= build/views
-VIEWS_REPORT  ?= build/signoff/$(DESIGN_NAME)/report.json
+VIEWS_REPORT  ?= $(SIGNOFF_DIR)/report.json
 VIEWS_CORNERS  = SS TT FF
 VIEWS_MODES    = func shift
 VIEWS_BASE     = $(VIEWS_DIR)/$(DESIGN_NAME)
 VIEWS_LOGS     = $(VIEWS_DIR)/logs
-VIEWS_ENV      = DATABASE=$(FLOW_DIR)/final.odb VIEWS_DIR=$(VIEWS_DIR) PLATFORM_DIR=$(PLATFORM_DIR)
+VIEWS_ENV      = DATABASE=$(FINAL_DIR)/final.odb VIEWS_DIR=$(VIEWS_DIR) PLATFORM_DIR=$(PLATFORM_DIR)
 STA           ?= sta -threads $(THREADS) -exit -no_init
 
 VIEWS = $(VIEWS_BASE).gds $(VIEWS_BASE).lef $(VIEWS_BASE).v $(VIEWS_BASE)_physical.v \
@@ -28,17 +28,17 @@ $(VIEWS_LOGS):
 # Layout and netlists
 # ------------------------------------------------------------------------------
 
-$(VIEWS_BASE).gds: $(FLOW_DIR)/final.gds | $(VIEWS_LOGS)
+$(VIEWS_BASE).gds: $(FINAL_DIR)/final.gds | $(VIEWS_LOGS)
 	cp $< $@
 
-$(VIEWS_BASE).lef: $(FLOW_DIR)/final.odb views/lef.tcl | $(VIEWS_LOGS)
+$(VIEWS_BASE).lef: $(FINAL_DIR)/final.odb views/lef.tcl | $(VIEWS_LOGS)
 	$(VIEWS_ENV) OUTPUT=$@ $(OPENROAD) views/lef.tcl 2>&1 | tee $(VIEWS_LOGS)/lef.log
 
 # The finishing stage writes the netlist without cells that have no logic.
-$(VIEWS_BASE).v: $(FLOW_DIR)/final.odb | $(VIEWS_LOGS)
-	cp $(FLOW_DIR)/final.v $@
+$(VIEWS_BASE).v: $(FINAL_DIR)/final.odb | $(VIEWS_LOGS)
+	cp $(FINAL_DIR)/final.v $@
 
-$(VIEWS_BASE)_physical.v: $(FLOW_DIR)/final.odb views/netlist.tcl | $(VIEWS_LOGS)
+$(VIEWS_BASE)_physical.v: $(FINAL_DIR)/final.odb views/netlist.tcl | $(VIEWS_LOGS)
 	$(VIEWS_ENV) OUTPUT=$@ $(OPENROAD) views/netlist.tcl 2>&1 | tee $(VIEWS_LOGS)/netlist.log
 
 # ------------------------------------------------------------------------------
@@ -47,7 +47,7 @@ $(VIEWS_BASE)_physical.v: $(FLOW_DIR)/final.odb views/netlist.tcl | $(VIEWS_LOGS
 
 # The kit has one set of extraction rules, so every corner gets the same
 # parasitics. The flow's own extraction script runs in its own session.
-$(VIEWS_BASE)_SS.spef: $(FLOW_DIR)/final.odb flow/extract.tcl | $(VIEWS_LOGS)
+$(VIEWS_BASE)_SS.spef: $(FINAL_DIR)/final.odb flow/extract.tcl | $(VIEWS_LOGS)
 	INPUT=$< SPEF=$@.partial $(OPENROAD) flow/extract.tcl 2>&1 | tee $(VIEWS_LOGS)/extract.log
 	mv $@.partial $@
 
@@ -80,7 +80,7 @@ $(VIEWS_DIR)/model.tar.gz: $(filter-out model/__pycache__,$(wildcard model/*)) |
 	tar -czf $@ --exclude=__pycache__ --exclude='*.pyc' model
 
 $(VIEWS_DIR)/signoff.json: $(VIEWS_REPORT) views/verdict.py | $(VIEWS_LOGS)
-	python3 views/verdict.py $< $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.gds $@
+	python3 views/verdict.py $< $(FINAL_DIR)/final.odb $(FINAL_DIR)/final.gds $@
 
 # ------------------------------------------------------------------------------
 # Checks

@@ -2,7 +2,7 @@
 # spare_check.tcl: spare-cell groups against their table
 # ==============================================================================
 
-# INPUT=DB [TABLE=doc/spare_cells.csv] openroad -exit -no_init scripts/spare_check.tcl
+# INPUT=DB [TABLE=doc/spare_cells.csv] [TAKEN=LIST] openroad -exit -no_init scripts/spare_check.tcl
 
 set faults 0
 proc fault {message} {
@@ -34,6 +34,25 @@ if {![file isfile $table]} {
 set file [open $table]
 set text [read $file]
 close $file
+
+# Spares that a metal-only change has taken into use, one a line
+set taken {}
+if {[info exists ::env(TAKEN)]} {
+    if {![file isfile $::env(TAKEN)]} {
+        stop "list of spares in use $::env(TAKEN) is missing"
+    }
+    set file [open $::env(TAKEN)]
+    foreach line [split [read $file] \n] {
+        set line [string trim $line]
+        if {$line ne "" && [string index $line 0] ne "#"} {
+            lappend taken $line
+        }
+    }
+    close $file
+    if {![llength $taken]} {
+        stop "$::env(TAKEN) lists no spare"
+    }
+}
 
 set groups {}
 set header_seen 0
@@ -128,8 +147,27 @@ dict for {group entry} $groups {
                 fault "$name is [$inst getPlacementStatus], not FIRM"
             }
 
+            # A spare in use has every pin on a design net, and drives one
+            if {$name in $taken} {
+                foreach iterm [$inst getITerms] {
+                    set mterm [$iterm getMTerm]
+                    if {[$mterm getSigType] in {POWER GROUND}} {
+                        continue
+                    }
+                    set net [$iterm getNet]
+                    set pin "$name/[$mterm getName]"
+                    if {$net eq "NULL"} {
+                        fault "$pin of a spare in use is on no net"
+                    } elseif {$net eq $tie} {
+                        fault "$pin of a spare in use is still on $tie_name"
+                    } elseif {[$iterm isOutputSignal] && [llength [$net getITerms]] < 2} {
+                        fault "$pin of a spare in use drives nothing"
+                    }
+                }
+            }
+
             # Every input and the tie output on the tie net, other outputs alone
-            foreach iterm [$inst getITerms] {
+            foreach iterm [expr {$name in $taken ? {} : [$inst getITerms]}] {
                 set mterm [$iterm getMTerm]
                 if {[$mterm getSigType] in {POWER GROUND}} {
                     continue
@@ -174,6 +212,11 @@ dict for {group entry} $groups {
 # ------------------------------------------------------------------------------
 
 set listed [lsort $listed]
+foreach name $taken {
+    if {[lsearch -sorted -exact $listed $name] < 0} {
+        fault "$name is listed in use but is no spare of the table"
+    }
+}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[string match spare_* $name] && [lsearch -sorted -exact $listed $name] < 0} {
@@ -185,7 +228,7 @@ foreach inst [$block getInsts] {
 # Verdict
 # ------------------------------------------------------------------------------
 
-puts "spare_check: [dict size $groups] groups, $cell_count cells of $table in $::env(INPUT)"
+puts "spare_check: [dict size $groups] groups, $cell_count cells of $table in $::env(INPUT), [llength $taken] in use"
 if {$faults} {
     puts "spare_check: FAIL, $faults faults"
     exit 1
