@@ -137,8 +137,10 @@ ci:
 	$(MAKE) -j2 ci-function ci-physical
 	@echo "ci: all steps passed"
 
+# The function checks judge the released RTL, the patched copy of release
+# 1.3, and the model tests run on both models.
 ci-function: model-test fourstate
-	signoff run signoff/tramore_cpr.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) \
+	signoff run signoff/$(SIGNOFF_NAME).toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) \
 	    --out build/signoff/function
 
 ci-physical: ci-flow
@@ -147,11 +149,14 @@ ci-physical: ci-flow
 # Proofs that the sign-off draw's surviving mutants change no output
 include formal/formal.mk
 
-model-test:
+model-test: eco-source
 	python3 -m pytest -q -p no:cacheprovider model
+	cd $(ECO_SRC) && python3 -m pytest -q -p no:cacheprovider model
 
-fourstate:
-	bash tests/fourstate/run.sh rtl build/fourstate
+FOURSTATE_RTL ?= $(ECO_SRC)/rtl
+
+fourstate: eco-source
+	bash tests/fourstate/run.sh $(FOURSTATE_RTL) build/fourstate
 
 # ==============================================================================
 # Clock tree, routing and finishing
@@ -260,6 +265,8 @@ m7-report: $(FINAL_DIR)/final.odb
 scan-flush: $(FINAL_DIR)/final.odb
 	bash tests/scan_flush/run.sh $(FINAL_DIR)/final.v build/scan_flush 2>&1 | tee $(FINAL_DIR)/logs/scan_flush.log
 
+include tests/scan_entry/scan_entry.mk
+
 # Spare-cell locations as placed, and the final layout held to them
 spare-table: $(FLOW_DIR)/7_spares.odb
 	INPUT=$< OUTPUT=doc/spare_cells.csv $(OPENROAD) scripts/spare_table.tcl
@@ -292,8 +299,13 @@ bad-inputs: $(FINAL_DIR)/final.odb
 	grep -q "^FAIL clock" $(BAD_DIR)/power_breakdown.log
 	bash tests/scan_flush/break_check.sh $(FINAL_DIR)/final.v $(BAD_DIR)/scan_flush 2>&1 \
 	    | tee $(BAD_DIR)/scan_flush.log
-	bash tests/fourstate/break_check.sh rtl $(BAD_DIR)/fourstate 2>&1 \
+	bash tests/fourstate/break_check.sh $(FOURSTATE_RTL) $(BAD_DIR)/fourstate 2>&1 \
 	    | tee $(BAD_DIR)/fourstate.log
+	$(MAKE) scan-entry-bad
+	mkdir -p $(BAD_DIR)/base && cp $(FLOW_DIR)/final.def $(FLOW_DIR)/final.v $(BAD_DIR)/base/
+	ln -sf $(CURDIR)/$(FLOW_DIR)/final.odb $(BAD_DIR)/base/final.odb
+	echo "// changed" >> $(BAD_DIR)/base/final.v
+	! (cd $(BAD_DIR)/base && $(BASE_CHECK))
 	$(MAKE) views-bad
 	@echo "bad-inputs: every project check failed on its faulty input"
 
@@ -313,7 +325,7 @@ signoff:
 	status=0; \
 	signoff run signoff/$(SIGNOFF_NAME).toml -j $(SIGNOFF_JOBS) --record 2>&1 | tee $(FINAL_DIR)/logs/signoff.log \
 	    || status=1; \
-	for check in flow-timing power-report worst-paths picture layout-checks m7-report unit-report spare-check scan-flush fourstate views-check bad-inputs; do \
+	for check in flow-timing slack-compare power-report worst-paths picture layout-checks m7-report unit-report spare-check scan-flush scan-entry fourstate views-check bad-inputs; do \
 	    $(MAKE) $$check || { echo "make signoff: $$check failed"; status=1; }; \
 	done; \
 	exit $$status

@@ -120,22 +120,22 @@ flush or timing. The findings are listed in the following table.
 |     | alone, so the sums snapshot stays  |          | unchanged, as each register is     |                          |
 |     | shut through a core reset          |          | written before it is read          |                          |
 +-----+------------------------------------+----------+------------------------------------+--------------------------+
-| P2  | Section 11.2 did not list the      | low      | Rings added to 11.2. The core      | not covered: no bench run|
-|     | bank select rings as arbitrary     |          | reset that 11.2 requires after a   | enters scan. A netlist   |
-|     | after a shift. A ring left at 0    |          | shift sets each ring to its first  | run that shifts a random |
-|     | writes no bank, so window data     |          | bank; with it, 470 scan episodes   | pattern, resets for 32   |
-|     | stays 0; random rings without a    |          | gave no difference                 | cycles and checks the    |
-|     | reset gave 32,431 output           |          |                                    | workload is proposed     |
-|     | differences in 100,000 cycles      |          |                                    |                          |
+| P2  | Section 11.2 did not list the bank | low      | Rings added to 11.2. The core      | scan entry run (release  |
+|     | select rings as arbitrary after a  |          | reset that 11.2 requires after a   | 1.3): a random shift,    |
+|     | shift. A ring left at 0 writes no  |          | shift sets each ring to its first  | the minimum resets and   |
+|     | bank, so window data stays 0;      |          | bank; with it, 470 scan episodes   | the workload, on the     |
+|     | random rings without a reset gave  |          | gave no difference                 | final netlist            |
+|     | 32,431 output differences in       |          |                                    |                          |
+|     | 100,000 cycles                     |          |                                    |                          |
 +-----+------------------------------------+----------+------------------------------------+--------------------------+
-| P3  | Seven mutants pass all eleven      | low      | None in the RTL. SBY proofs of     | mutant proofs (section   |
-|     | runs and change no output: the    |          | equivalence, as for survivor 109,  | 14.3) where listed there,|
-|     | resets of valid_pipe and           |          | where they are written; the rest   | else not covered         |
-|     | divide_valid removed, valid_pipe   |          | are listed as survivors that no    |                          |
-|     | [1] or stage 2's enable stuck at   |          | test can catch                     |                          |
-|     | 1, the reset term removed from     |          |                                    |                          |
-|     | either bank enable, and the sample |          |                                    |                          |
-|     | ring reset to its third bank       |          |                                    |                          |
+| P3  | Seven mutants pass all eleven runs | low      | None in the RTL. SBY proofs of     | mutant proofs (section   |
+|     | and change no output: the resets   |          | equivalence, as for survivor 109,  | 14.3) where listed       |
+|     | of valid_pipe and divide_valid     |          | where they are written; the rest   | there, else not covered  |
+|     | removed, valid_pipe [1] or stage   |          | are listed as survivors that no    |                          |
+|     | 2's enable stuck at 1, the reset   |          | test can catch                     |                          |
+|     | term removed from either bank      |          |                                    |                          |
+|     | enable, and the sample ring reset  |          |                                    |                          |
+|     | to its third bank                  |          |                                    |                          |
 +-----+------------------------------------+----------+------------------------------------+--------------------------+
 
 The cases worked without a fault are the following.
@@ -168,3 +168,76 @@ The cases worked without a fault are the following.
   read only on arrival, and the valid bits run on the free clock. Extra
   pulses on a rotating bank do change the output: a bank gate held open
   fails all eleven runs.
+
+3 Review of the CTRL.ERROR change
+=================================
+
+Release 1.3 adds ``CTRL.ERROR`` as a metal-only change (specification,
+section 16). The RTL change was reviewed before it was committed, against
+the specification and the change alone. The review worked each case of the
+following lists through the patched register file cycle by cycle, and then
+simulated the register file with its reset synchronizer and a clock-gate
+model under Icarus, with 30 checks of which one failed (E1). It did not run
+the bench, sign-off, the netlist runs or timing. The findings are listed in
+the following table.
+
++------+------------------------------------------+----------+--------------------------------+------------------------+
+| No.  | Failing case                             | Severity | Fix                            | Covered by             |
++======+==========================================+==========+================================+========================+
+| E1   | After a scan shift with psel and penable | medium   | Section 11.2 requires an APB   | scan entry run (both   |
+|      | high on the pins and a 1 shifting        |          | reset of its minimum length    | resets after a random  |
+|      | through the pslverr register, CTRL.ERROR |          | after the last shift as well   | shift, then the        |
+|      | is set at that pclk edge, because the    |          | as the core reset. RTL         | workload), on the      |
+|      | flag is outside the chains and test_mode |          | unchanged                      | released netlist       |
+|      | holds the APB side out of reset. Section |          |                                |                        |
+|      | 11.2 asked only for a core reset, which  |          |                                |                        |
+|      | keeps the flag, so the first CTRL read   |          |                                |                        |
+|      | returned 0x100 with no bus error. With   |          |                                |                        |
+|      | pwdata[8] = 1 a shift can also clear a   |          |                                |                        |
+|      | recorded error                           |          |                                |                        |
++------+------------------------------------------+----------+--------------------------------+------------------------+
+| E2   | Release 1.2 already had the same gap:    | medium   | The same rule of section 11.2  | scan entry run         |
+|      | with only the core reset after a shift   |          |                                |                        |
+|      | the APB side keeps the shifted staging   |          |                                |                        |
+|      | registers, applied copy and queued       |          |                                |                        |
+|      | apply, and the core's request after its  |          |                                |                        |
+|      | reset loads a configuration that nobody  |          |                                |                        |
+|      | wrote                                    |          |                                |                        |
++------+------------------------------------------+----------+--------------------------------+------------------------+
+| E3   | Sections 11.1 and 11.2 said the reset    | low      | Both sections name the flag as | text only              |
+|      | synchronizers hold the only flip-flops   |          | the exception, with the reason |                        |
+|      | outside the chains and that every        |          |                                |                        |
+|      | register with a load enable is clock     |          |                                |                        |
+|      | gated, which the flag breaks             |          |                                |                        |
++------+------------------------------------------+----------+--------------------------------+------------------------+
+| E4   | The flag cannot be loaded or observed by | low      | None needed for function.      | not covered            |
+|      | scan, so its logic and its path into     |          | Stated in section 11.2 and in  |                        |
+|      | apb_prdata[8] are not covered by scan    |          | the integration notes          |                        |
+|      | patterns                                 |          |                                |                        |
++------+------------------------------------------+----------+--------------------------------+------------------------+
+
+The cases worked without a fault are the following.
+
+- An unlisted address (0x00C, 0x07C, 0x200 and 0xFFC), a write to a
+  read-only register (THETA) and unaligned accesses (a write to 0x005 and a
+  CTRL write of 0x101 to 0x001) each complete with ``apb_pslverr`` = 1,
+  read 0, change nothing and set ERROR from the next access on.
+- A CTRL write with bit 8 = 0 keeps ERROR and one with bit 8 = 1 clears
+  it. Neither write has an error.
+- The core reset keeps ERROR, since the register file has no core reset
+  input, and the APB reset clears it from the first ``pclk`` edge of the
+  reset.
+- Back-to-back accesses with no idle cycle: an error and then a CTRL read
+  returns 0x100, an error and then a clear leaves 0, and a clear and then an
+  error leaves 1.
+- A CTRL write of 0x101 while a transfer is in flight clears ERROR and
+  queues one apply, which starts when the transfer completes.
+- ``presetn`` asserted in the access phase of an erroring access clears
+  ERROR from the first edge. The access waits out the reset and completes
+  at the third edge after the release with ``apb_pslverr`` = 1, which sets
+  ERROR. ``presetn`` released across a CTRL write of 0x100 completes with
+  no error and ERROR at 0.
+- Wait states and ``apb_pready`` are unchanged, and ERROR changes only at a
+  completion or a reset, so a read never sees it change during its access.
+- Power-up: the flag is unknown only until the first ``pclk`` edge of the
+  APB reset, like every other register with a synchronous reset.

@@ -49,8 +49,9 @@ The register file is an APB3 slave with a 12-bit byte address and 32-bit
 data. Registers are word aligned. Reserved bits read 0 and ignore writes.
 ``apb_pready`` is 1 in every access phase while the APB side is out of
 reset, so every access completes without wait states. An access to an
-address that is not listed, or a write to a read-only register, completes
-with ``apb_pslverr`` = 1, reads 0 and changes nothing.
+address that is not listed, an access whose address is not word aligned
+and a write to a read-only register each complete with ``apb_pslverr`` = 1,
+read 0 and change nothing.
 
 The registers are listed in the following table.
 

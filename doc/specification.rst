@@ -1069,7 +1069,17 @@ Run              Traffic and checks
 ``both_resets``  Both resets together at their minimum lengths from a random
                  start state
 ``gaps``         Bursts of invalid beats between valid ones
+``error_flag``   From release 1.3, register traffic only: every error kind
+                 setting ``CTRL.ERROR``, writes of CTRL that clear and keep
+                 it, an error and a clear back to back in both orders, CTRL
+                 written with bits 0 and 8 after an apply, core resets that
+                 keep it and an APB reset that clears it
 ===============  ============================================================
+
+From release 1.3 every run reads its cases from the copy of the sources
+that carries the change (section 16.1), and the ``config`` run expects
+CTRL = 0x100 where it read 0x000 before, at its read of CTRL that follows
+six accesses with an error and a write of CTRL with bit 8 = 0.
 
 Every reset in these runs is applied at its minimum length of section 9.5.
 Sign-off repeats every run on the synthesized and final netlists from random
@@ -1182,23 +1192,35 @@ Its next value is
 
 where ``pslverr`` is the registered error response of the access in
 progress, and read data bit 8 takes ``ERROR`` on a read of CTRL. The gates
-are taken from two spare groups, listed in the following table with the
-nets of release 1.2 that they read.
+are taken from two spare groups, listed in the following table with what
+each computes.
 
-==========  =========  ================================================================
-Spare       Cell       Function
-==========  =========  ================================================================
-nand2       NAND2x1    not (pwdata[8] and the aligned write access)
-inv_a       INVx1      ERROR from the flip-flop's inverted output
-oai21       OAI21x1    not (ERROR and not clear), with the CTRL decode
-inv_b       INVx2      ERROR and not clear
-nor2        NOR2x1     penable, reset and pslverr together
-mux_and     AO22x1     next value of ERROR, with psel and the reset
-flop        DFFHQNx1   ERROR, inverted, on an ungated ``pclk`` leaf
-nor2        NOR2x1     ERROR on a read of CTRL (second group)
-aoi21       AOI21x1    read data bit 8, inverted, with the read enable (second group)
-inv_a       INVx1      read data bit 8 into ``apb_prdata[8]``'s register (second group)
-==========  =========  ================================================================
+==============  =========  ==========================================================
+Spare           Cell       Function
+==============  =========  ==========================================================
+buf_a           BUFx2      ``apb_pwdata[8]``, first delay stage
+buf_a (read)    BUFx2      ``apb_pwdata[8]``, second delay stage
+mux_inv (read)  INVx1      ``apb_pwdata[8]``, third delay stage, inverted
+inv_b (read)    INVx2      ``apb_pwdata[8]``, fourth delay stage
+mux_inv         INVx1      ``apb_psel``, first delay stage, inverted
+inv_s           INVx2      ``apb_psel``, second delay stage (SLVT)
+buf_s (read)    BUFx4      ``apb_psel``, third delay stage (SLVT)
+nand2           NAND2x1    not (``apb_pwdata[8]`` and the aligned write access)
+inv_a           INVx1      ERROR from the flip-flop's inverted output
+oai21           OAI21x1    not (ERROR and not clear), with the CTRL decode
+inv_b           INVx2      ERROR and not clear
+nor2            NOR2x1     ``apb_penable``, the reset and the registered error together
+mux_and         AO22x1     next value of ERROR, with ``apb_psel`` and the reset
+flop            DFFHQNx1   ERROR, inverted, on an ungated ``pclk`` leaf
+nor2 (read)     NOR2x1     ERROR on a read of CTRL
+aoi21 (read)    AOI21x1    read data bit 8, inverted, with the read enable
+inv_a (read)    INVx1      read data bit 8 into the register of ``apb_prdata[8]``
+==============  =========  ==========================================================
+
+The ungated ``pclk`` leaves arrive about 33 ps after the mean clock arrival
+from which the APB input budgets count (section 9.2), so ``apb_pwdata[8]``
+and ``apb_psel`` pass delay stages before the flag's logic, for hold at FF,
+as the other APB inputs pass hold buffers placed by the flow.
 
 16.3 Layout
 -----------

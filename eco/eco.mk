@@ -54,8 +54,10 @@ eco-synth: $(ECO_SRC)/applied
 # equal the release's, byte for byte.
 .PHONY: base-check eco-layout
 
+BASE_CHECK = grep -v "^\#" $(CURDIR)/eco/base.sha256 | sha256sum --check --strict -
+
 base-check: $(FLOW_DIR)/final.odb
-	cd $(FLOW_DIR) && grep -v "^#" $(CURDIR)/eco/base.sha256 | sha256sum --check --strict -
+	cd $(FLOW_DIR) && $(BASE_CHECK)
 
 # ------------------------------------------------------------------------------
 # Patch stages
@@ -71,7 +73,7 @@ $(ECO_DIR)/hash/%: FORCE
 $(ECO_DIR)/hash/netlist: $(FLOW_DIR)/final.odb eco/error_flag.tcl flow/load.tcl flow/config.mk
 $(ECO_DIR)/hash/route:   $(ECO_DIR)/hash/netlist eco/route_patch.tcl
 $(ECO_DIR)/hash/splice:  $(ECO_DIR)/hash/route eco/splice_def.py
-$(ECO_DIR)/hash/finish:  $(ECO_DIR)/hash/splice eco/finish.tcl $(SDC_FILES)
+$(ECO_DIR)/hash/finish:  $(ECO_DIR)/hash/splice eco/finish.tcl flow/extract.tcl
 
 # The patch script takes the spares and writes the netlist with the changed
 # nets unrouted.
@@ -93,8 +95,37 @@ $(ECO_FLOW)/patched.def: $(ECO_DIR)/hash/splice $(ECO_FLOW)/routed_patch.def
 	    $(ECO_FLOW)/changed_nets.txt $@.partial
 	mv $@.partial $@
 
+# The flow's own extraction gives the SPEF that the flow's timing reads.
 $(ECO_FLOW)/final.odb: $(ECO_DIR)/hash/finish $(ECO_FLOW)/patched.def
 	INPUT=$(ECO_FLOW)/patched.def OUTPUT=$@ $(OPENROAD) eco/finish.tcl 2>&1 \
 	    | tee $(ECO_FLOW)/logs/finish.log
+	INPUT=$@ SPEF=$(ECO_FLOW)/final.spef $(OPENROAD) flow/extract.tcl 2>&1 \
+	    | tee $(ECO_FLOW)/logs/extract.log
 
 eco-layout: $(ECO_FLOW)/final.gds
+
+# ------------------------------------------------------------------------------
+# Timing against the base
+# ------------------------------------------------------------------------------
+
+# Setup at SS and hold at FF of every endpoint, in both modes, on the base
+# and on the patched layout, each with its own extracted wires
+.PHONY: slack-compare
+
+SLACK_DIR = $(ECO_DIR)/slacks
+
+slack-compare: $(ECO_FLOW)/final.odb $(FLOW_DIR)/final.odb
+	@mkdir -p $(SLACK_DIR)
+	for mode in func shift; do \
+	    for corner in "slow SS" "fast FF"; do \
+	        name=$${mode}_$${corner#* }; \
+	        for layout in base:$(FLOW_DIR) patched:$(ECO_FLOW); do \
+	            CORNERS="$$corner" MODE_SDC=constraints/$$mode.sdc SPEF=$${layout#*:}/final.spef \
+	                INPUT=$${layout#*:}/final.odb ENDPOINTS=$(SLACK_DIR)/$${layout%%:*}_$$name.txt \
+	                $(OPENROAD) scripts/flow_timing.tcl > $(SLACK_DIR)/$${layout%%:*}_$$name.log 2>&1 & \
+	        done; \
+	        wait; \
+	        python3 scripts/slack_compare.py "$$name" $(SLACK_DIR)/base_$$name.txt \
+	            $(SLACK_DIR)/patched_$$name.txt || exit 1; \
+	    done; \
+	done | tee $(ECO_FLOW)/reports/slack_compare.rpt

@@ -214,6 +214,10 @@ set pwdata8_delayed [new_net u_regfile.error_pwdata_delayed]
 set pwdata8_stage1  [new_net u_regfile.error_pwdata_stage1]
 set pwdata8_stage2  [new_net u_regfile.error_pwdata_stage2]
 set pwdata8_stage3  [new_net u_regfile.error_pwdata_stage3]
+set psel_stage1     [new_net u_regfile.error_psel_stage1]
+set psel_stage2     [new_net u_regfile.error_psel_stage2]
+set psel_delayed    [new_net u_regfile.error_psel_delayed]
+set set_delayed     [new_net u_regfile.error_set_delayed]
 set flag         [new_net u_regfile.error_flag]
 set flag_n       [new_net u_regfile.error_flag_n]
 set clear_n      [new_net u_regfile.error_clear_n]
@@ -227,12 +231,16 @@ set read_bit8    [new_net u_regfile.read_bit8]
 
 # The ungated pclk leaves arrive about 33 ps after the mean that the port
 # budgets count from, and the pin lies beside the flag's group. pwdata[8]
-# therefore passes two buffers and an inverter pair before the logic, for
-# hold at FF, as the other pwdata bits pass hold buffers.
+# therefore passes two buffers and an inverter pair before the logic, psel
+# an inverter pair and a buffer, and the registered error a buffer, for
+# hold at FF, as the other APB inputs pass hold buffers.
 take ${flag_group}_buf_a   [list A $pwdata8 Y $pwdata8_stage1]
 take ${read_group}_buf_a   [list A $pwdata8_stage1 Y $pwdata8_stage2]
 take ${read_group}_mux_inv [list A $pwdata8_stage2 Y $pwdata8_stage3]
 take ${read_group}_inv_b   [list A $pwdata8_stage3 Y $pwdata8_delayed]
+take ${flag_group}_mux_inv [list A $psel Y $psel_stage1]
+take ${flag_group}_inv_s   [list A $psel_stage1 Y $psel_stage2]
+take ${read_group}_buf_s   [list A $psel_stage2 Y $psel_delayed]
 
 # The flag: next = (psel & penable & reset & pslverr) | (flag & ~clear & reset),
 # with clear = write_access & CTRL & pwdata[8].
@@ -241,7 +249,8 @@ take ${flag_group}_inv_a   [list A $flag_n Y $flag]
 take ${flag_group}_oai21   [list A1 $clear_n A2 $not_ctrl B $flag Y $keep_n]
 take ${flag_group}_inv_b   [list A $keep_n Y $keep]
 take ${flag_group}_nor2    [list A $enable_reset_n B $pslverr_qn Y $set_part]
-take ${flag_group}_mux_and [list A1 $set_part A2 $psel B1 $keep B2 $reset_n Y $flag_next]
+take ${flag_group}_buf_s   [list A $set_part Y $set_delayed]
+take ${flag_group}_mux_and [list A1 $set_delayed A2 $psel_delayed B1 $keep B2 $reset_n Y $flag_next]
 take ${flag_group}_flop    [list CLK $leaf D $flag_next QN $flag_n]
 
 # Read data bit 8 takes the flag on a read of CTRL.

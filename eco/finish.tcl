@@ -1,5 +1,5 @@
 # ==============================================================================
-# finish.tcl: patched database, netlist and extracted timing
+# finish.tcl: patched database and netlist from the spliced DEF
 # ==============================================================================
 
 source $::env(PROJECT_DIR)/flow/load.tcl
@@ -10,8 +10,6 @@ read_def $::env(INPUT)
 
 set block    [ord::get_db_block]
 set flow_dir [file dirname $::env(OUTPUT)]
-set report_dir $flow_dir/reports
-file mkdir $report_dir
 
 # ------------------------------------------------------------------------------
 # Spares left
@@ -39,34 +37,6 @@ foreach net [$block getNets] {
 write_def $flow_dir/final.def
 save_stage
 
-set physical {}
-foreach lib [[ord::get_db] getLibs] {
-    foreach master [$lib getMasters] {
-        if {[regexp {^(FILLER|TAPCELL|DECAP)} [$master getName]]} {
-            lappend physical [$master getName]
-        }
-    }
-}
+# The netlist for the scan flush and the views leaves out cells without logic.
+set physical [lsort -unique [lmap cell [get_lib_cells {*/FILLER* */TAPCELL* */DECAP*}] {get_name $cell}]]
 write_verilog -remove_cells $physical $flow_dir/final.v
-
-# ------------------------------------------------------------------------------
-# Extracted timing
-# ------------------------------------------------------------------------------
-
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $flow_dir/final.spef
-foreach corner {slow fast} {
-    read_spef -corner $corner $flow_dir/final.spef
-}
-set ::clock_tree_built 1
-read_constraints
-
-report_corners "final"
-report_clock_skew -setup -digits 1
-report_clock_skew -hold -digits 1
-report_design_area
-report_checks -path_delay max -scenes slow -group_path_count 20 -format full_clock_expanded \
-    -fields {slew cap fanout} -digits 1 > $report_dir/final_setup_slow.rpt
-report_checks -path_delay min -scenes fast -group_path_count 20 -format full_clock_expanded \
-    -digits 1 > $report_dir/final_hold_fast.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/final_electrical.rpt

@@ -76,8 +76,9 @@ $(VIEWS_BASE)_%_early.lib $(VIEWS_BASE)_%_late.lib: $(VIEWS_BASE)_func.sdc $(VIE
 # Model and verdict
 # ------------------------------------------------------------------------------
 
-$(VIEWS_DIR)/model.tar.gz: $(filter-out model/__pycache__,$(wildcard model/*)) | $(VIEWS_LOGS)
-	tar -czf $@ --exclude=__pycache__ --exclude='*.pyc' model
+# The released model is the patched copy's.
+$(VIEWS_DIR)/model.tar.gz: $(ECO_SRC)/applied | $(VIEWS_LOGS)
+	tar -czf $@ --exclude=__pycache__ --exclude='*.pyc' -C $(ECO_SRC) model
 
 $(VIEWS_DIR)/signoff.json: $(VIEWS_REPORT) views/verdict.py | $(VIEWS_LOGS)
 	python3 views/verdict.py $< $(FINAL_DIR)/final.odb $(FINAL_DIR)/final.gds $@

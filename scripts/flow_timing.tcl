@@ -44,3 +44,16 @@ foreach {side label} {max setup min hold} {
               [get_property $path slack] \
               [get_full_name [get_property $path endpoint]]]
 }
+
+# ------------------------------------------------------------------------------
+# Slack of every endpoint
+# ------------------------------------------------------------------------------
+
+# For comparing two layouts endpoint by endpoint, in ps
+if {[info exists ::env(ENDPOINTS)]} {
+    set file [open $::env(ENDPOINTS) w]
+    foreach pin [sta::endpoints] {
+        puts $file "[get_full_name $pin] [get_property $pin slack_max] [get_property $pin slack_min]"
+    }
+    close $file
+}

@@ -139,7 +139,7 @@ max    = 58.7
 start  = "build/flow/final.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
 layers = ["V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
-except = []
+except = ["spare_r00c03_flop"]
 reason = "the flag's flip-flop is a spare flip-flop, clocked from a pclk leaf once it is taken into use"
 
 [[goal]]
