@@ -197,6 +197,8 @@ final:        $(FLOW_DIR)/final.gds
 # klayout finds the LEFs relative to the DEF's folder, so the technology file
 # is written there. The register file has no layout of its own, and its cell
 # passes empty under GDS_ALLOW_EMPTY.
+.PRECIOUS: %/final.lyt
+
 %/final.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py \
 	    --template $< --output $@ --reference-dir $* \

@@ -328,8 +328,11 @@ Chains     Clock         Contents                         Flip-flops
 15         ``apb_clk``   Every APB scan flip-flop         601
 =========  ============  ===============================  ============
 
-The four flip-flops of the two reset synchronizers and the 132 spare
-flip-flops (section 14) are left out. The core chains set the shift time,
+The four flip-flops of the two reset synchronizers and the spare
+flip-flops (section 14) are left out. From release 1.3 one spare flip-flop
+holds ``CTRL.ERROR`` (section 14.4), so one functional flip-flop is outside
+the chains: it can be neither loaded nor observed by scan, and its logic is
+not covered by scan patterns. The core chains set the shift time,
 about 9.8 us at 10 ns. Each core chain follows the leaves of the clock
 tree, so that most of its links join registers on one leaf net.
 
@@ -340,7 +343,11 @@ In ``func`` both ``test_mode`` and ``scan_en`` are held at 0. A chain is
 shifted with ``test_mode`` held at 1 throughout, ``scan_en`` at 1 and both
 resets held inactive, on both clocks at 10 ns. Every clock gate opens on
 ``scan_en``, so gated banks shift as well. ``test_mode`` bypasses the reset
-synchronizers, so that in test each domain's reset follows its pin.
+synchronizers, so that in test each domain's reset follows its pin. After
+the last shift, and before any use in ``func``, both resets must be
+asserted for at least their minimum lengths (section 5), since the shift
+leaves arbitrary values in the core's pipelines and in the APB registers,
+``CTRL.ERROR`` included.
 
 ``scan_en`` is timed in ``shift`` against both shift clocks with its port
 budget of 5 ns, which covers its tree to every scan flip-flop and clock
@@ -507,6 +514,9 @@ The weaknesses that matter to the chip are listed below.
   172 x 108 um.
 - The bench does not reach the test-mode side of the reset synchronizer,
   so the reset bypass used in scan test is not simulated.
+- From release 1.3 ``CTRL.ERROR`` is held by a spare flip-flop without
+  scan, so the logic that sets and clears it and its path into
+  ``apb_prdata[8]`` are not tested by scan patterns.
 - The fitted kappa of the workload run is held to 15% of its true value,
   because the 8-bit input quantizes the phase of the inner 16QAM points
   and biases the fit.
@@ -702,13 +712,15 @@ clears dont_touch on the cells and tie net that it changes. A flip-flop
 taken into use has its clock pin connected to a clock net like any other
 input, and it stays off the scan chains.
 
-``make spare-check`` holds the final layout to the list of section 14.5.
-It fails when a listed cell is missing or has another master, place,
-orientation or status than FIRM, when an input of a spare is off its own
-group's tie net, when a tie net reaches a pin outside its group, when an
-output drives a net with another pin, and when a cell named ``spare_*``
-is not listed. An ECO therefore renames each spare that it takes into use
-and removes it from the list.
+``make spare-check`` holds the final layout to the list of section 14.5
+and to the list of spares in use, ``doc/spare_cells_in_use.txt``, which
+``make spare-in-use`` writes from the ECO's patch script. It fails when a
+listed cell is missing or has another master, place, orientation or status
+than FIRM, when an input of an unused spare is off its own group's tie
+net, when a pin of a spare in use is on no net or still on its tie net, or
+its output drives nothing, when a tie net reaches a pin outside its group,
+when an unused spare's output drives a net with another pin, and when a
+cell named ``spare_*`` is not listed.
 
 14.5 Locations
 --------------
