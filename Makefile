@@ -22,7 +22,9 @@ SDC_FILES  = $(sort $(wildcard constraints/*.sdc))
 
 # The checks, views and sign-off act on the released layout, which from
 # release 1.3 is the metal-only change on release 1.2's layout.
-ECO_FLOW     ?= build/eco/flow
+ECO_DIR      ?= build/eco
+ECO_SRC      ?= $(ECO_DIR)/src
+ECO_FLOW     ?= $(ECO_DIR)/flow
 FINAL_DIR    ?= $(ECO_FLOW)
 SIGNOFF_NAME ?= $(DESIGN_NAME)_eco
 SIGNOFF_DIR  ?= build/signoff/$(SIGNOFF_NAME)
@@ -256,7 +258,8 @@ worst-paths:
 
 # Layout picture with the registers coloured by unit
 picture: $(FINAL_DIR)/final.odb
-	$(KLAYOUT) -zz -r flow/picture.py -rd source=$(FINAL_DIR)/final.def -rd image=$(FINAL_DIR)/final.png
+	$(KLAYOUT) -zz -r flow/picture.py -rd source=$(FINAL_DIR)/final.def -rd image=$(FINAL_DIR)/final.png \
+	    -rd marked=$(CURDIR)/doc/spare_cells_in_use.txt
 
 unit-report: $(FINAL_DIR)/final.odb
 	INPUT=$< $(OPENROAD) scripts/unit_report.tcl 2>&1 | tee $(FINAL_DIR)/logs/unit_report.log

@@ -722,6 +722,26 @@ its output drives nothing, when a tie net reaches a pin outside its group,
 when an unused spare's output drives a net with another pin, and when a
 cell named ``spare_*`` is not listed.
 
+Release 1.3 takes 18 spares from two adjacent groups beside the register
+file and the ``apb_pwdata[8]`` pin, 11 from ``r00c03`` and 7 from
+``r00c04``, for ``CTRL.ERROR`` (specification, section 16). They are listed
+in the following table. The 1,698 cells left are the 132 tie cells and
+1,566 unused spares: ``r00c03`` keeps its AOI21, ``r00c04`` its NAND2,
+OAI21, AO22, DFFHQNx1 and SLVT INVx2, and the other 130 groups all 13.
+
+========  =====================================================
+Group     Spares in use
+========  =====================================================
+r00c03    buf_a, mux_inv, inv_s, nand2, inv_a, oai21, inv_b,
+          nor2, buf_s, mux_and, flop
+r00c04    buf_a, mux_inv, inv_b, buf_s, nor2, aoi21, inv_a
+========  =====================================================
+
+The flip-flop ``spare_r00c03_flop`` is clocked from the ungated ``pclk``
+leaf ``clknet_1_1__leaf_pclk_regs``. The change uses the masks M1, V1, M2,
+V2, M3, V3, M4, V4 and M5. Every other layer, V5 and M6 to M9 among them,
+and every cell are as release 1.2 left them.
+
 14.5 Locations
 --------------
 

@@ -1234,6 +1234,11 @@ joins the ungated ``pclk`` leaf whose buffer is nearest. No cell is added,
 removed, moved or resized. The spares in use leave their tie nets, and
 every net whose pins change is routed again by ``eco/route_patch.tcl`` on
 M2 to M5, in a session in which every other net is held as fixed wiring.
-V5 and the layers from M6 up are unchanged. The change has its own sign-off
+The router checks corner spacing only between regular wires, so each
+round is checked with every wire regular, in a box around the routed nets,
+against the base in the same box, and a held net in a new marker stays
+regular, with its wires, in the next round, at most six rounds. A net that
+is routed or kept regular may have no wire on V5 or above. V5 and the
+layers from M6 up are unchanged. The change has its own sign-off
 configuration, which includes the same limits and holds all of this by its
 frozen table against the base.

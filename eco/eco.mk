@@ -2,9 +2,6 @@
 # eco.mk: release 1.3 metal-only change on release 1.2's layout
 # ==============================================================================
 
-ECO_DIR      = build/eco
-ECO_SRC      = $(ECO_DIR)/src
-ECO_FLOW     = $(ECO_DIR)/flow
 ECO_PATCHES  = eco/rtl.patch eco/test.patch
 ECO_COPIED   = rtl model tb tests macros
 ECO_SYNTH    = $(ECO_FLOW)/synth/results/asap7/$(DESIGN_NICKNAME)/base/1_2_yosys.v
@@ -71,9 +68,8 @@ $(ECO_DIR)/hash/%: FORCE
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(ECO_DIR)/hash/netlist: $(FLOW_DIR)/final.odb eco/error_flag.tcl flow/load.tcl flow/config.mk
-$(ECO_DIR)/hash/route:   $(ECO_DIR)/hash/netlist eco/route_patch.tcl
-$(ECO_DIR)/hash/splice:  $(ECO_DIR)/hash/route eco/splice_def.py
-$(ECO_DIR)/hash/finish:  $(ECO_DIR)/hash/splice eco/finish.tcl flow/extract.tcl
+$(ECO_DIR)/hash/route:   $(ECO_DIR)/hash/netlist eco/route.sh eco/route_patch.tcl eco/splice_def.py \
+                         eco/finish.tcl eco/check_patch.tcl eco/new_markers.py flow/extract.tcl
 
 # The patch script takes the spares and writes the netlist with the changed
 # nets unrouted.
@@ -82,23 +78,12 @@ $(ECO_FLOW)/eco_netlist.odb: $(ECO_DIR)/hash/netlist
 	INPUT=$(FLOW_DIR)/final.odb OUTPUT=$@ $(OPENROAD) eco/error_flag.tcl 2>&1 \
 	    | tee $(ECO_FLOW)/logs/eco_netlist.log
 
-# Changed nets are routed on M2 to M5 with every other wire held.
-$(ECO_FLOW)/routed_patch.def: $(ECO_DIR)/hash/route $(ECO_FLOW)/eco_netlist.odb
+# The changed nets are routed on M2 to M5 with every other wire held, spliced
+# into the patched DEF and checked, in rounds (eco/route.sh). The flow's own
+# extraction then gives the SPEF that the flow's timing reads.
+$(ECO_FLOW)/final.odb: $(ECO_DIR)/hash/route $(ECO_FLOW)/eco_netlist.odb
 	@mkdir -p $(ECO_FLOW)/reports
-	INPUT=$(ECO_FLOW)/eco_netlist.def OUTPUT=$@.partial $(OPENROAD) eco/route_patch.tcl 2>&1 \
-	    | tee $(ECO_FLOW)/logs/route_patch.log
-	grep "Number of violations" $(ECO_FLOW)/logs/route_patch.log | tail -1 | grep -q "= 0\.$$"
-	mv $@.partial $@
-
-$(ECO_FLOW)/patched.def: $(ECO_DIR)/hash/splice $(ECO_FLOW)/routed_patch.def
-	python3 eco/splice_def.py $(ECO_FLOW)/eco_netlist.def $(ECO_FLOW)/routed_patch.def \
-	    $(ECO_FLOW)/changed_nets.txt $@.partial
-	mv $@.partial $@
-
-# The flow's own extraction gives the SPEF that the flow's timing reads.
-$(ECO_FLOW)/final.odb: $(ECO_DIR)/hash/finish $(ECO_FLOW)/patched.def
-	INPUT=$(ECO_FLOW)/patched.def OUTPUT=$@ $(OPENROAD) eco/finish.tcl 2>&1 \
-	    | tee $(ECO_FLOW)/logs/finish.log
+	bash eco/route.sh $(ECO_FLOW) $(FLOW_DIR) "$(OPENROAD)" 2>&1 | tee $(ECO_FLOW)/logs/route.log
 	INPUT=$@ SPEF=$(ECO_FLOW)/final.spef $(OPENROAD) flow/extract.tcl 2>&1 \
 	    | tee $(ECO_FLOW)/logs/extract.log
 
@@ -129,3 +114,10 @@ slack-compare: $(ECO_FLOW)/final.odb $(FLOW_DIR)/final.odb
 	            $(SLACK_DIR)/patched_$$name.txt || exit 1; \
 	    done; \
 	done | tee $(ECO_FLOW)/reports/slack_compare.rpt
+
+# Masks that the routed nets touch, before and after the patch
+.PHONY: eco-masks
+
+eco-masks: $(ECO_FLOW)/final.odb
+	python3 eco/masks.py $(FLOW_DIR)/final.def $(ECO_FLOW)/final.def $(ECO_FLOW)/route_nets.txt \
+	    | tee $(ECO_FLOW)/reports/masks.rpt

@@ -37,6 +37,8 @@ foreach net [$block getNets] {
 write_def $flow_dir/final.def
 save_stage
 
-# The netlist for the scan flush and the views leaves out cells without logic.
-set physical [lsort -unique [lmap cell [get_lib_cells {*/FILLER* */TAPCELL* */DECAP*}] {get_name $cell}]]
+# The netlist for the scan flush and the views leaves out cells without
+# logic, which have no Liberty view.
+set masters [concat {*}[lmap lib [[ord::get_db] getLibs] {$lib getMasters}]]
+set physical [lsearch -all -inline -regexp [lmap master $masters {$master getName}] {^(FILLER|TAPCELL|DECAP)}]
 write_verilog -remove_cells $physical $flow_dir/final.v

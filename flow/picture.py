@@ -3,10 +3,12 @@
 # ==============================================================================
 
 # klayout -zz -r flow/picture.py -rd source=DEF -rd image=PNG [-rd width=900]
+#     [-rd marked=LIST]
 #
 # Registers keep their unit's instance name through flat synthesis, so they
 # are coloured by unit. Other cells are grey, macros dark, and the M7
-# reserve is hatched. A key of the colours is drawn below the die.
+# reserve is hatched. A key of the colours is drawn below the die. Cells
+# named in LIST, one a line, are framed so that they show at any scale.
 
 import os
 import re
@@ -64,6 +66,12 @@ def layer_for(group):
     return layers[group]
 
 
+marked_file = globals().get("marked") or ""
+marked_names = set()
+if marked_file:
+    marked_names = {line.strip() for line in open(marked_file)
+                    if line.strip() and not line.startswith("#")}
+
 for name, master, x, y, orient in placement.findall(components):
     if master not in sizes or master.startswith("TAPCELL"):
         continue
@@ -79,6 +87,11 @@ for name, master, x, y, orient in placement.findall(components):
     else:
         group = "logic"
     top.shapes(layer_for(group)).insert(pya.DBox(x, y, x + cell_width, y + cell_height))
+    if name in marked_names:
+        marked_names.discard(name)
+        top.shapes(layer_for("patch")).insert(pya.DBox(x, y, x + cell_width, y + cell_height).enlarged(2.0))
+if marked_names:
+    raise SystemExit(f"picture: marked cells not in {source}: {' '.join(sorted(marked_names))}")
 
 # M7 reserve from the routing blockages
 blockages = text[text.index("\nBLOCKAGES"):text.index("END BLOCKAGES")] if "\nBLOCKAGES" in text else ""
@@ -94,15 +107,15 @@ top.shapes(layer_for("outline")).insert(pya.DBox(*die))
 
 colours = dict(unit_colours)
 colours.update({"logic": 0xc8c8c8, "other registers": 0x7f7f7f, "macro": 0x404040,
-                "reserve": 0xff0000, "outline": 0x000000, "key": 0x000000})
+                "reserve": 0xff0000, "outline": 0x000000, "key": 0x000000, "patch": 0x00a000})
 
 # Units that share a colour share an entry. Only groups that were drawn
 # get one.
 entries = []
-for group in [unit for unit, _ in unit_colours] + ["other registers", "logic", "macro", "reserve"]:
+for group in [unit for unit, _ in unit_colours] + ["other registers", "logic", "macro", "reserve", "patch"]:
     if group not in layers:
         continue
-    label = "M7 reserve" if group == "reserve" else group
+    label = {"reserve": "M7 reserve", "patch": "spares in use"}.get(group, group)
     same = [entry for entry in entries if entry[0] == colours[group]]
     if same:
         same[0][2] += " / " + label
@@ -141,15 +154,15 @@ view.set_config("text-font", "0")
 view.set_config("text-color", "#000000")
 
 view.clear_layers()
-for group in ["outline", "logic", "other registers"] + [unit for unit, _ in unit_colours] + ["macro", "reserve", "key"]:
+for group in ["outline", "logic", "other registers"] + [unit for unit, _ in unit_colours] + ["macro", "reserve", "patch", "key"]:
     if group not in layers:
         continue
     props = pya.LayerPropertiesNode()
     props.source = f"{layout.get_info(layers[group]).layer}/0"
     props.fill_color = colours[group]
     props.frame_color = colours[group]
-    props.dither_pattern = 0 if group not in ("outline", "reserve") else (1 if group == "outline" else 9)
-    props.width = 0
+    props.dither_pattern = {"outline": 1, "reserve": 9, "patch": 1}.get(group, 0)
+    props.width = 2 if group == "patch" else 0
     view.insert_layer(view.end_layers(), props)
 
 drawn = pya.DBox(die[0], key_bottom, die[2], die[3]).enlarged(1.0)
