@@ -115,9 +115,9 @@ slack-compare: $(ECO_FLOW)/final.odb $(FLOW_DIR)/final.odb
 	    done; \
 	done | tee $(ECO_FLOW)/reports/slack_compare.rpt
 
-# Masks that the routed nets touch, before and after the patch
+# Masks that the routed and kept nets touch, before and after the patch
 .PHONY: eco-masks
 
 eco-masks: $(ECO_FLOW)/final.odb
-	python3 eco/masks.py $(FLOW_DIR)/final.def $(ECO_FLOW)/final.def $(ECO_FLOW)/route_nets.txt \
+	python3 eco/masks.py $(FLOW_DIR)/final.def $(ECO_FLOW)/final.def $(ECO_FLOW)/regular_nets.txt \
 	    | tee $(ECO_FLOW)/reports/masks.rpt

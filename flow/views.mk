@@ -106,7 +106,8 @@ views-check: $(VIEWS)
 # Clock-to-output at the budgets' 3 fF and the reset arcs, for the
 # integration notes
 views-figures: $(VIEWS)
-	python3 scripts/views_figures.py $(VIEWS_DIR) $(VIEWS_CORNERS) | tee $(VIEWS_LOGS)/figures.log
+	python3 scripts/views_figures.py $(VIEWS_DIR) $(VIEWS_CORNERS) --inputs "apb_pwdata[8],apb_pwdata[0]" \
+	    | tee $(VIEWS_LOGS)/figures.log
 
 # Each faulty copy must fail its check with a verdict, not a crash.
 VIEWS_BAD ?= $(VIEWS_DIR)_bad

@@ -42,6 +42,7 @@ is the global router's.
    development 5     sign-off, FAIL  +3.9      0         +11.6     0         0      16,137       development_5.rst
    development 6     sign-off, PASS  +5.0      0         +13.1     0         0      16,145       development_6.rst
    release 1.2       sign-off, PASS  +5.0      0         +13.1     0         0      16,145       release_1_2.rst
+   development 7     sign-off, FAIL  +5.0      0         +13.1     --        4      16,145       development_7.rst
    ================  ==============  ========  ========  ========  ========  =====  ===========  ====================
 
 WNS and TNS are in ps, and a dash marks a figure that the run did not
@@ -58,7 +59,10 @@ only its power check on the third and nothing on the second. Development
 run 5 failed only the die-area goal, on a die one row taller than the
 frozen outline; development run 6 ran the release 1.2 flow on the frozen
 outline and passed, the release bars included, and the release run of
-release 1.2 repeated it exactly from a clean clone.
+release 1.2 repeated it exactly from a clean clone. From development run 7
+on, the rows are release 1.3's metal-only change on release 1.2's layout,
+which has no global route of its own; the DRC column of development run 7
+gives the routing check's four markers.
 
 The floorplan check was shown failing once on a copy of a placed database
 with one macro turned and one reserve stripe removed:

@@ -55,7 +55,7 @@ box. A first fix, routing the held net of each marker again as well, moved
 the fault to its next neighbour in each round (4, 3 and 6 new markers). A
 second, keeping every net in a box around the patch regular, left the
 router at 20 violations, the base's own markers in that box among them.
-The fix in the next commit keeps each held net of a new marker regular,
+The fix of commit df7aafd keeps each held net of a new marker regular,
 with its wires, in the next round (``eco/route.sh``), so that the router
 checks every rule against it, and judges each round by the check against
 the base in the same box.

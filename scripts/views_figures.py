@@ -45,10 +45,23 @@ def constraint(view, pin, kind):
     raise SystemExit(f"views_figures: no {kind} arc on {pin}")
 
 
+def input_arcs(view, pin):
+    if pin not in view:
+        raise SystemExit(f"views_figures: no pin {pin} in the view")
+    arcs = {}
+    for kind, related, tables in view[pin]:
+        if kind in ("setup_rising", "hold_rising"):
+            arcs[kind] = (related, tables["rise_constraint"], tables["fall_constraint"])
+    if set(arcs) != {"setup_rising", "hold_rising"}:
+        raise SystemExit(f"views_figures: {pin} has no setup and hold arcs")
+    return arcs
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("views", help="folder of the written views")
     parser.add_argument("corners", nargs="+")
+    parser.add_argument("--inputs", default="", help="input pins whose setup and hold arcs are printed")
     args = parser.parse_args()
 
     print(f"{'Corner':6}  {'Late (ps)':16}  {'Early (ps)':16}  {'Late - early':14}  "
@@ -75,6 +88,14 @@ def main():
               f"{min(margins):5.1f} to {max(margins):5.1f}  "
               f"{constraint(late, 'rst_n', 'recovery_rising'):6.1f}, {constraint(late, 'rst_n', 'removal_rising'):6.1f}  "
               f"{constraint(late, 'presetn', 'recovery_rising'):6.1f}, {constraint(late, 'presetn', 'removal_rising'):6.1f}")
+
+    # Setup from the late view, hold from the early one, rise and fall of the data
+    for pin in [name for name in args.inputs.split(",") if name]:
+        for corner in args.corners:
+            setup = input_arcs(read_view(f"{args.views}/tramore_cpr_{corner}_late.lib"), pin)["setup_rising"]
+            hold = input_arcs(read_view(f"{args.views}/tramore_cpr_{corner}_early.lib"), pin)["hold_rising"]
+            print(f"{pin:16}  {corner:3}  to {setup[0]}  setup {setup[1]:7.1f}, {setup[2]:7.1f} ps  "
+                  f"hold {hold[1]:7.1f}, {hold[2]:7.1f} ps")
 
 
 if __name__ == "__main__":

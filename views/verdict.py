@@ -4,6 +4,7 @@
 
 import hashlib
 import json
+import os
 import sys
 
 report_path, database, stream, output = sys.argv[1:5]
@@ -20,9 +21,10 @@ def digest(path):
 
 
 # The verdict belongs to the views only if the run read this database and
-# this stream.
-for path, suffix in ((database, "final.odb"), (stream, "final.gds")):
-    recorded = [value for key, value in report["inputs"].items() if key.endswith(suffix)]
+# this stream. A metal-only change's run also reads the base's database.
+for path in (database, stream):
+    recorded = [value for key, value in report["inputs"].items()
+                if os.path.normpath(key) == os.path.normpath(path)]
     if recorded != [digest(path)]:
         sys.exit(f"verdict.py: {report_path} was not run on {path}")
 

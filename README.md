@@ -8,125 +8,135 @@ delivers the derotated symbols and a pilot-based gain estimate to the
 demapper at a fixed latency. It is one flat ASAP7 block with six 128x64
 two-port register files, controlled over APB3.
 
-![Routed design](runs/release_1_2.png)
+![Routed design](runs/development_8.png)
 
-The picture is the final layout of release 1.2 (`runs/release_1_2.rst`),
-drawn by `make picture` from its DEF: the three register-file pairs along
-the north edge, registers coloured by unit with the key below the die,
-other cells and fill grey, and the reserved M7 tracks hatched.
+The picture is the final layout of release 1.3's change in development run
+8 (`runs/development_8.rst`), drawn by `make picture` from its DEF: the
+three register-file pairs along the north edge, registers coloured by unit
+with the key below the die, other cells and fill grey, the reserved M7
+tracks hatched, and the two spare groups that the change takes into use
+framed in green beside the register file on the south edge.
 
-The figures below come from the release run of release 1.2, `make
-signoff` in a clean clone of commit 4dfda44 (`runs/release_1_2.rst`).
-Releases 1.1 (commit 975152f, `runs/release_1_1.rst`) and 1.0 (commit
-29b4e96, `runs/release.rst`) are the earlier releases.
+Release 1.3 adds one function, the sticky APB error flag `CTRL.ERROR`
+(bit 8 of CTRL), as a metal-only change on release 1.2's layout: 18 spare
+cells are taken into use and 31 nets are routed again on M1 to M5, and no
+cell is added, removed, moved or resized. Its release run from a clean
+clone has not ended yet (see Status); the figures below come from
+development run 8, `make signoff` at commit df7aafd on release 1.2's
+build (`runs/development_8.rst`). Releases 1.2 (commit 4dfda44,
+`runs/release_1_2.rst`), 1.1 (commit 975152f, `runs/release_1_1.rst`) and
+1.0 (commit 29b4e96, `runs/release.rst`) are the earlier releases.
 
-| Target | Specification | Release 1.2 | Release 1.1 | Release 1.0 | State |
+| Target | Specification | Release 1.3 (development run 8) | Release 1.2 | Release 1.1 | State |
 |---|---|---|---|---|---|
 | Throughput | 4 symbols a cycle | 4.0 | 4.0 | 4.0 | met |
 | Latency | fixed, at most 300 cycles | 209 in every run | 209 | 209 | met |
-| Core clock at SS, 0.63 V, 100 C, 5% OCV | 941 ps | setup slack +5.0 ps, TNS 0 | +5.0 ps | +7.5 ps | met |
-| Hold, every corner and mode | 0 ps | +13.1 ps (FF) | +12.1 ps | +9.4 ps | met |
-| APB clock | 5 ns | met in `func` | met | met | met |
-| Scan shift | 10 ns, 16 chains, scan_en timed | setup +2,367.4 ps at SS (scan_en), hold +13.1 ps at FF; 15 chains of 979 or 980 on clk, 601 on pclk, flushed | +2,785.9 ps | +2,703.9 ps | met |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV | 941 ps | setup slack +5.0 ps, TNS 0 | +5.0 ps | +5.0 ps | met |
+| Hold, every corner and mode | 0 ps | +13.1 ps (FF) | +13.1 ps | +12.1 ps | met |
+| APB clock | 5 ns | met in `func`; the flag's paths have over 1.4 ns of setup slack | met | met | met |
+| Scan shift | 10 ns, 16 chains, scan_en timed | setup +2,367.4 ps at SS (scan_en), hold +13.1 ps at FF; chains as in release 1.2, flushed; the flag's flip-flop outside them | +2,367.4 ps | +2,785.9 ps | met |
 | Slew, capacitance, fanout | Liberty and SDC limits | none over | none over | none over | met |
-| Clocks | tree built, port registers near the mean | core port registers within 33.3 ps of the mean in `func` (limit 47.1), 38.7 ps in `shift` (limit 500); clock-pin slew 48.9 ps (limit 60) | 10.4, 42.9 and 30.3 ps | 19.1, 41.5 and 31.2 ps | met |
-| Static IR drop | 3% per rail | 1.36% | 1.53% | 1.53% | met |
-| DRC, LVS | no error beyond a stock block's | 0 judged markers; LVS connectivity clean | the same | the same | met |
-| Equivalence, gate-level simulation | final netlist equal to synthesis and RTL | equal; every run passes on both netlists | the same | the same | met |
-| Vt mix | SLVT at most 32% | 6.6% | 5.5% | 13.9% | met |
+| Clocks | tree built, port registers near the mean | core port registers within 33.3 ps of the mean in `func` (limit 47.1); APB port registers within 13.9 ps, the flag's flip-flop the farthest; clock-pin slew 48.9 ps (limit 60) | 33.3 and 48.9 ps | 10.4 and 30.3 ps | met |
+| Static IR drop | 3% per rail | 1.36% | 1.36% | 1.53% | met |
+| DRC, LVS | no error beyond a stock block's | 0 judged markers, routing check clean; LVS connectivity clean | the same | the same | met |
+| Equivalence, gate-level simulation | final netlist equal to synthesis and RTL | equal to the patched RTL's synthesized netlist and to its RTL; every run passes on both netlists | the same, release 1.2's RTL | the same | met |
+| Metal-only change | cells, base layers, pins, outline and the layers the change does not need held | 0 cells added, removed, resized or moved; base layers, pins, pin order, outline, V5 and M6 to M9 unchanged; masks M1 to M5 and V1 to V4 changed; 18 spares in use | -- | -- | met |
+| Vt mix | SLVT at most 32% | 6.6% | 6.6% | 5.5% | met |
 | Outline | frozen die 32,630 to 32,650 um^2, 1.6:1, 53% at placement | 228.528 x 142.830 um = 32,640.7 um^2, 521 rows, 53.3% | the same | the same | met, frozen |
-| M7 | at most two-thirds a region, a full-height third reserved | busiest region 30.6%, reserve of 1,200 tracks empty | 28.2% | 28.0% | met |
-| Cells | about 50,000 (estimate) | 104,439 synthesized, 111,786 placed | 117,855 placed | 116,045 placed | twice the estimate |
-| Coverage, mutants | 90%; sign-off bars | 99.8% lines, 98.9% branches; 100% and 85% of mutants | 99.8%, 98.8% | the same | met |
-| Four-state reset simulation | no unknown control output | pass, with a clock-gate model | pass | pass | met |
-| Block power (workload, TT, less the register files' estimate) | at most 58.7 mW, 10% below release 1.0 | 57.87 mW (clock 7.34, sequential 21.74, combinational 28.78) | 63.57 mW | 65.27 mW | met |
-| Leakage at SS, 100 C | reported | 0.774 mW (block), 0.773 mW (register files' view) | 0.705 mW | 1.449 mW | recorded |
-| Spare cells | about 1% of the cell area, fixed before placement | 132 groups of 13 cells, 165.5 um^2, all in place and unconnected | the same | none | met |
+| M7 | at most two-thirds a region, a full-height third reserved | busiest region 30.6%, reserve of 1,200 tracks empty | 30.6% | 28.2% | met |
+| Cells | about 50,000 (estimate) | 104,153 synthesized from the patched RTL; 111,786 placed, as in release 1.2 | 104,439, 111,786 | 117,855 placed | twice the estimate |
+| Coverage, mutants | 90%; sign-off bars | 100% lines, 99.2% branches; 100% and 85% of mutants | 99.8%, 98.9%; 100%, 85% | 99.8%, 98.8% | met |
+| Four-state reset simulation | no unknown control output | pass on the patched RTL, with a clock-gate model | pass | pass | met |
+| Block power (workload, TT, less the register files' estimate) | at most 58.7 mW, 10% below release 1.0 | 57.87 mW (clock 7.34, sequential 21.74, combinational 28.78) | 57.87 mW | 63.57 mW | met |
+| Spare cells | about 1% of the cell area, fixed before placement | 132 groups of 13 cells in place; 18 in use, 1,566 unused and 132 tie cells left | 132 groups, none in use | the same | met |
 
 ## Status
 
-Release 1.2 is commit 4dfda44. From a clean clone with an empty build
-folder and 6 threads, `make signoff` (with `--record`) gave SIGNOFF PASS, every
-project check passed and failed on its faulty input, `make views` and its
-check passed, `signoff run --release` gave SIGNOFF PASS (29 checks, nothing pending), and `signoff
-lock` passed (`runs/release_1_2.rst`). Release 1.2 is the first release
-since 1.0 with SIGNOFF PASS. Releases 1.1 (975152f, block power 63.57 mW
-against the goal of 58.7) and 1.0 (29b4e96) still build from their
-commits. Commits after 4dfda44 change the run records, the documents and
-`.ci/run` (a fallback for a Python that refuses packages of its own), and
-no stage or view input.
+Release 1.2 (commit 4dfda44) is the last release that is signed off.
+Release 1.3 is at commit df7aafd: in development run 8 (a clone of df7aafd
+whose build folder held release 1.2's release build, so the base stages
+were taken as built) `make signoff` gave SIGNOFF PASS (29 checks), and
+`runs/development_8.rst` gives what the project checks, `make views` with
+its check, `signoff run --release` and `signoff lock` gave there. The
+release run, `make signoff` and the release bars in a clean clone of
+df7aafd with an empty build folder, was started in this work and had not
+ended when this was written, so release 1.3 is not yet released. Releases
+1.2 (4dfda44), 1.1 (975152f, block power 63.57 mW against the goal of
+58.7) and 1.0 (29b4e96) still build from their commits: the base of
+release 1.3 is release 1.2's flow on release 1.2's sources, and `make
+base-check` holds its final database, DEF and netlist to release 1.2's
+(`eco/base.sha256`).
 
-Release 1.2 changes the RTL for power, for the first time since the
-freeze, and the flow:
+Release 1.3 changes the function for the first time since release 1.2:
 
-- RTL (commit ee5bd73, frozen again there, specification section 15): the
-  divider's 17 stages are clocked through clock gates opened by a valid
-  bit that travels with each division, and the three long delay lines of
-  the data path are rotating banks behind clock gates. Function and the
-  209-cycle latency are unchanged: every bench run passes, the four-state
-  run passes, coverage is 99.8% of lines and 98.9% of branches, mutants are
-  caught at 100% and 85% with release 1.1's three survivors. The change
-  was reviewed before it was committed (`doc/design_review.rst`, section
-  2), and four mutants that only add clock pulses are proved equivalent by
-  SBY (`make mutant-proofs`).
-- Flow (commits c085f35, 220f803, c2cd5a0 and 4dfda44): BUFx4 clock leaves
-  and a BUFx8 trunk, scan chains stitched again by clock leaf after the
-  tree (7,111 of release 1.1's 8,089 hold buffers lay on scan links
-  between leaves), synthesis buffers with more than 150 ps of placed slack
-  removed before repair, power recovery after the tree, the outline held
-  at its frozen 521 rows, ECO rounds that also reroute their neighbours'
-  nets, stop only on both margins, and route again after DRT-1231 with the
-  wires of the named pins' nets removed.
+- Function: `CTRL.ERROR` is set by every access that completes with
+  `apb_pslverr` = 1, reads 1 from the next access on, is cleared by a write
+  of CTRL with bit 8 = 1 and by the APB reset, and kept by a write with
+  bit 8 = 0 and by the core reset (interface document, sections 2 and 5;
+  specification, section 16). The change was reviewed before it was
+  committed (`doc/design_review.rst`, section 3). Its review found that a
+  scan shift can set or clear the flag, and that release 1.2 already kept
+  shifted APB state through a core reset, so the specification now asks
+  for both resets after the last shift (section 11.2).
+- Sources: the frozen sources of release 1.2 are unchanged, so the base
+  still builds from them. The RTL change (`eco/rtl.patch`) and the
+  model's, the bench's and the case generator's (`eco/test.patch`) are
+  applied by `make eco-source` to a copy in `build/eco/src`, whose cases
+  are generated again by its model. One existing expectation changes: in
+  the `config` run, a read of CTRL after six accesses with an error and a
+  write of CTRL with bit 8 = 0 now expects 0x100. A new bench run,
+  `error_flag`, covers each rule of the flag.
+- Layout (`eco/`, `make eco-layout`): `eco/error_flag.tcl` takes the
+  spares nearest the APB logic and the `apb_pwdata[8]` pin on release
+  1.2's final database, with the flag's flip-flop on the ungated `pclk`
+  leaf nearest it, and `eco/route.sh` routes the 30 changed nets on M2 to
+  M5 with every other net held, in rounds checked against the base. The
+  ECO has its own sign-off configuration (`signoff/tramore_cpr_eco.toml`)
+  with the locked limits, a frozen table against the base and goals of no
+  added, removed, resized or moved cell.
 
-The block power by group, as the sign-off command's power check measured
-it with the workload at TT, is given in the following table
-(`runs/power.rst`, sections 4 to 6, with each method's figure).
-
-| Group | Release 1.0 (mW) | Release 1.1 (mW) | Release 1.2 (mW) |
-|---|---|---|---|
-| Clock | 9.08 | 8.99 | 7.34 |
-| Sequential | 25.24 | 24.36 | 21.74 |
-| Combinational | 30.95 | 30.22 | 28.78 |
-| Block | 65.27 | 63.57 | 57.87 (-11.3% on release 1.0) |
-| Leakage at SS, 100 C | 1.449 | 0.705 | 0.774 |
-
-Closed: every target of the table above, the block power goal among them,
-and `signoff/pending` is empty.
+Closed: every target of the table above, the metal-only change held by
+sign-off's frozen table, equivalence with the patched RTL's synthesized
+netlist, and a scan entry run (a random shift into every chain, both
+resets at their minimum lengths, then the workload against the model on
+the final netlist), which fails with a core reset of 6 cycles.
+`signoff/pending` is empty.
 
 Open and noticed:
 
+- The release run of release 1.3 and its record (`runs/release_1_3.rst`).
+- 1,548 endpoints moved in setup at SS by more than 0.05 ps against the
+  base and 800 in hold (`make slack-compare`), most of them APB
+  registers behind the rerouted reset, select and read-enable nets (up to
+  -68.6 ps of setup on 5 ns paths); core endpoints moved by at most 3.2
+  ps, and the worst slacks are the base's (`runs/development_8.rst`).
+- The flag's flip-flop is a spare without scan, so its logic and its path
+  into `apb_prdata[8]` are not tested by scan patterns.
+- The router does not check corner spacing against special wires, so the
+  patch needed five routing rounds and keeps 10 held nets regular.
 - The ECO met its setup margin of 5 ps only in its third and last round
-  (+3.1, +3.7, then +5.04 ps on the extracted wires), since each round's
-  routing took 1.3 to 1.9 ps from its repair's estimate. A flow change
-  that aims the repair above the margin was not made in this release.
-- The leakage at SS rose by 0.069 mW over release 1.1 (7,378 SLVT cells
-  against 6,534), from the repair buffers that the global route added on
-  nets that the removed synthesis buffers left long (271 nets over the
-  slew limit after global routing, against 17 in release 1.1).
-- In `func` the core port registers lie within 33.3 ps of the mean clock
-  arrival (10.4 ps in release 1.1, limit 47.1), and the mean arrival at SS
-  is 288.7 ps (252 in release 1.0), from the BUFx4 leaves and BUFx8 trunk.
-- Shift-mode setup at SS fell from +2,785.9 to +2,367.4 ps (more clock
-  gates on `scan_en`).
-- The contribution of each power method in the full flow was not measured
-  on its own, because a full run takes over three hours. `runs/power.rst`
-  section 4 gives each one's estimate at the tree stage.
+  in release 1.2 (+3.1, +3.7, then +5.04 ps on the extracted wires), since
+  each round's routing took 1.3 to 1.9 ps from its repair's estimate.
+- The leakage at SS rose by 0.069 mW in release 1.2 over release 1.1
+  (7,378 SLVT cells against 6,534), from the repair buffers that the
+  global route added on nets that the removed synthesis buffers left long.
 
 ## Hand-off views
 
-`make views` writes the views of the signed-off layout into `build/views/`,
-each by its own script in `views/`. They are built, not committed. The
+`make views` writes the views of the released layout, from release 1.3 on
+the patched one in `build/eco/flow`, into `build/views/`, each by its own
+script in `views/`. They are built, not committed. The
 integration notes (`doc/integration.rst`) describe their use.
 
 | View | File | Contents |
 |---|---|---|
 | Layout | `tramore_cpr.gds` | the signed-off stream |
 | Abstract | `tramore_cpr.lef` | size, every signal pin with its layer and shape, VDD and VSS on M9, obstructions on M1 to M7 that leave the 1,200 reserved M7 tracks open from edge to edge, and on every M8 and M9 shape outside a supply pin (the grid's via pads) |
-| Timing | `tramore_cpr_SS_early.lib` and `_SS_late.lib`, the same for TT and FF | functional mode, one session a corner, without a driving cell on the clock; read with `read_liberty -min` (early) and `-max` (late); the register files' arcs are estimates |
+| Timing | `tramore_cpr_SS_early.lib` and `_SS_late.lib`, the same for TT and FF | functional mode, one session a corner, without a driving cell on the clock; read with `read_liberty -min` (early) and `-max` (late); the register files' arcs are estimates; from release 1.3 `apb_pwdata[8]` has setup and hold arcs to `pclk` |
 | Netlist | `tramore_cpr.v`, `tramore_cpr_physical.v` | without and with fill, tap and supply connections |
 | Parasitics | `tramore_cpr_SS.spef`, `_TT.spef`, `_FF.spef` | the final extraction (the kit has one rule set) |
 | Constraints | `tramore_cpr_func.sdc`, `tramore_cpr_shift.sdc` | stand-alone, with the port budgets' reference to the mean clock arrival written as `-reference_pin` |
-| Model | `model.tar.gz` | the bit-exact Python model |
+| Model | `model.tar.gz` | the bit-exact Python model, from release 1.3 the patched copy's |
 | Verdict | `signoff.json` | the sign-off verdict, check states and figures of the run that signed the layout off |
 
 `make views-check`, which `make signoff` runs, holds the LEF's size and
@@ -168,9 +178,13 @@ failing on nine faulty copies.
 - The sign-off power check needs routed wires, so the power methods were
   compared at the tree stage by an own estimate with release 1.1's
   activity (`runs/power.rst`, section 4.1).
-- The spare flip-flops are on no scan chain, and an ECO that takes a spare
-  into use must rename it and drop it from `doc/spare_cells.csv`, or
-  `make spare-check` fails.
+- The spare flip-flops are on no scan chain. From release 1.3 one of them
+  holds `CTRL.ERROR`, whose logic scan patterns therefore do not test.
+- The router checks corner spacing and end-of-line rules only between
+  regular wires, so the patch's route, which holds every other net as
+  special wiring, is judged by a check of its own (`drt::check_drc` in a
+  box around the routed nets, against the base in the same box), and the
+  held nets of new markers are kept regular in the next round.
 - Mutant 109 is proved in four parts (energy window, slicer, final
   derotator, terms unit). Joining them rests on the top level's
   connections, read from the RTL and not checked by a tool. Proofs run
@@ -189,9 +203,11 @@ failing on nine faulty copies.
 - The fitted kappa of the workload run is held to 15% of its true value,
   because the 8-bit input quantizes the phase of inner 16QAM points and
   biases the fit.
-- Branches not reached by the bench: an unaligned APB access, one branch
+- Branches not reached by the bench: the empty else of the applied copy's
+  load, which its clock gate opens only for a clear or an apply, one branch
   of the pilot grid's lock, and the test-mode side of the reset
-  synchronizer.
+  synchronizer. The unaligned access is reached from release 1.3's
+  `error_flag` run on.
 - Sign-off's DRC deck ran on 69 of the die's 345 windows, drawn by its
   default seed, so faults may stand in windows that were not drawn. ASAP7
   has no LVS deck, so LVS traced the GDS's metal to the cells' pins and
@@ -216,6 +232,8 @@ failing on nine faulty copies.
 | `tests/cases/` | generated inputs and expected outputs, with `generate.py` |
 | `tests/fourstate/` | four-state reset simulation (Icarus) with a clock-gate model |
 | `tests/scan_flush/` | scan shift simulation of a gate-level netlist (Verilator) |
+| `tests/scan_entry/` | a random scan load, both resets and the workload on a gate-level netlist (Verilator) |
+| `eco/` | release 1.3's metal-only change: patches of the sources, the patch, routing and check scripts, its design description and the base's hashes |
 | `formal/` | SBY proofs that surviving mutants change no output |
 | `constraints/` | SDC for the `func` and `shift` modes and for the flow |
 | `flow/` | synthesis settings, the project's Tcl stages and the views' rules |
@@ -239,32 +257,37 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs the model's unit tests, the four-state reset simulation and
-`signoff run signoff/tramore_cpr.toml --only lock,design,bench,coverage,mutants`
-at 8 jobs, beside the flow through global placement with its checks
+It applies release 1.3's patches to a copy of the sources (`make
+eco-source`), runs the unit tests of both models, the four-state reset
+simulation of the patched RTL and `signoff run signoff/tramore_cpr_eco.toml
+--only lock,design,bench,coverage,mutants` at 8 jobs on the patched copy, beside the flow through global placement with its checks
 (unconstrained endpoints in every mode, unmatched constraints, macro
 legality, supply connections, floorplan and scan targets) and `signoff run
 --early` on the globally placed database. `.ci/run` installs pytest, in a
 virtual environment in the build folder where the Python on the PATH
-refuses packages of its own. On a clean clone of commit fd43b49 with the
-`.ci/run` of commit 25d692c, the last change to what CI runs, with an
+refuses packages of its own. On a clean clone of commit b67b1af, with an
 empty HOME and environment and only the system's Python on the PATH, it
-passed in 44 minutes (2,664 s), at low priority beside the release run of
-release 1.2, against the 20 aimed at. The flow through global placement
+passed in 44 minutes (2,613 s), at low priority beside two flow runs,
+against the 20 aimed at. The flow through global placement
 is most of it (synthesis 5 minutes, global placement 30).
 
 The sign-off of the level, from a clean checkout:
 
     make signoff
 
-It builds every stage to GDS, runs `signoff run signoff/tramore_cpr.toml
---record` (both modes, SS, TT and FF), then the project's own reports and
-checks: `make flow-timing` (the flow's slack, one mode and one corner a
-session), `make power-report` (sign-off power by group, role, unit and Vt,
+It builds every stage of the base to GDS, holds the base's final database,
+DEF and netlist to release 1.2's (`make base-check`), synthesizes the
+patched RTL, makes the metal-only change to GDS (`make eco-layout`), runs
+`signoff run signoff/tramore_cpr_eco.toml --record` (both modes, SS, TT and
+FF, with the frozen table against the base), then the project's own
+reports and checks on the patched layout: `make flow-timing` (the flow's
+slack, one mode and one corner a session), `make slack-compare` (the slack
+of every endpoint against the base), `make power-report` (sign-off power by group, role, unit and Vt,
 and the leakage at SS, 100 C), `make worst-paths`, `make picture`, the
 layout checks (Vt mix, outline, utilization), the M7 report, `make
-unit-report`, `make spare-check`, the scan flush of the final netlist, the
-four-state reset simulation, `make views-check` and `make bad-inputs`,
+unit-report`, `make spare-check` (with the spares in use), the scan flush
+and the scan entry run of the final netlist, the four-state reset
+simulation, `make views-check` and `make bad-inputs`,
 which requires each check to fail on a faulty copy of its input. With 6
 threads it took 3 hours 40 minutes in the release run of release 1.2, 168
 of them to GDS.
@@ -274,11 +297,14 @@ detailed route ran out of the machine's 47 GB in this work).
 
 The release, after `make signoff` and `make views` in the same clone:
 
-    signoff run signoff/tramore_cpr.toml --release
+    signoff run signoff/tramore_cpr_eco.toml --release
 
 Other targets: `make synth`, `make place`, `make route`, `make eco`,
 `make final` (each stage saves a database in `build/flow` and reruns only
-when its inputs' content changes), `make spare-table` (regenerates
+when its inputs' content changes), `make eco-source`, `make eco-synth`,
+`make eco-layout` and `make eco-masks` (the change's stages in
+`build/eco`), `make spare-in-use` (regenerates
+`doc/spare_cells_in_use.txt` from the patch script), `make spare-table` (regenerates
 `doc/spare_cells.csv` from the spares stage's database), `make views`,
 `make views-bad`,
 `make m7-report`, `make scan-flush`, `make mutant-proofs` and
