@@ -27,7 +27,10 @@ ports and registers in Tramore-CPR ports and registers.
 Figures measured on the layout are those of the sign-off run of release
 1.2 (commit 4dfda44, Release 1.2, section 1), or of release 1.0 (commit
 29b4e96, Release 1.0, section 2) or 1.1 (commit 975152f, Release 1.1,
-section 1) where so named. Releases 1.1 and 1.2 changed the RTL's clock
+section 1) where so named. Release 1.3 changes the metal layers M1 to M5
+and the vias V1 to V4 alone, to add ``CTRL.ERROR`` on spare cells (section
+14.4), and its figures, from development run 8 (commit df7aafd, Development
+run 8), equal release 1.2's unless given for release 1.3. Releases 1.1 and 1.2 changed the RTL's clock
 gating, the clock tree, the placement and the ECO stage, but neither the
 pins nor the grid, so the pin positions, the port budgets and the grid of
 release 1.0 stand.
@@ -298,6 +301,13 @@ The fitted THETA, KAPPA and GAIN can be read at any time. The fit index
 in their upper half tells which fit a value belongs to, and it advances in
 steps of about three or four between reads, because a status transfer
 takes longer than one fit.
+
+From release 1.3, CTRL[8] is ``CTRL.ERROR``, which records that an access
+completed with ``apb_pslverr`` = 1 since it was last cleared. Software
+reads CTRL to see it and writes CTRL with bit 8 = 1 to clear it, and a
+write of CTRL with bit 8 = 0, such as step 3 above, leaves it as it is.
+The APB reset clears it and the core reset does not. In releases 1.0 to
+1.2 the bit reads 0.
 
 7 Latency and throughput
 ========================
@@ -596,17 +606,36 @@ and check no hold on it (section 3.1). The views are written without those
 two exceptions, so that each reset pin carries its recovery and removal
 against its own clock, and the chip can check that a release reaches the
 pin away from the clock edge (section 5.2). The figures of the views of
-release 1.2's layout are given in the following table, with the
-clock-to-output at 3 fF, as ``make views-figures`` prints them.
+release 1.3's patched layout, from development run 8 (Development run 8,
+section 4), are given in the following table, with the clock-to-output at
+3 fF, as ``make views-figures`` prints them. Release 1.2's views differ by
+at most 0.8 ps, on the ``presetn`` arcs and the late-above-early range.
 
 ======  ================  ================  =================  ===========================  ===========================
 Corner  Late clock-to-    Early clock-to-   Late above early   ``rst_n`` recovery,          ``presetn`` recovery,
         output (ps)       output (ps)       (ps)               removal (ps)                 removal (ps)
 ======  ================  ================  =================  ===========================  ===========================
-SS      349.0 to 679.8    295.6 to 592.5    52.5 to 140.7      -240.6, 310.5                -185.2, 229.7
-TT      245.4 to 489.3    209.4 to 426.8    35.4 to 97.2       -184.9, 236.9                -139.9, 175.0
-FF      186.5 to 379.7    160.2 to 330.4    26.0 to 70.9       -151.3, 191.1                -114.8, 142.9
+SS      349.1 to 679.8    295.7 to 592.5    52.5 to 141.0      -240.6, 310.5                -186.0, 230.3
+TT      245.4 to 489.3    209.4 to 426.8    35.4 to 97.5       -184.9, 236.9                -140.2, 175.5
+FF      186.5 to 379.7    160.2 to 330.4    26.0 to 70.8       -151.3, 191.1                -115.0, 143.2
 ======  ================  ================  =================  ===========================  ===========================
+
+From release 1.3 ``apb_pwdata[8]`` is read, by ``CTRL.ERROR``, and the
+views give it setup and hold arcs to ``pclk``, listed in the following
+table with ``apb_pwdata[0]`` for comparison (rising and falling data).
+Its hold is that of the other APB inputs, which the spare delay stages of
+the change give it, and its setup is short, since the flag's flip-flop is
+a few gates from the pin.
+
+=================  ======  ======================  ======================
+Input              Corner  Setup (ps)              Hold (ps)
+=================  ======  ======================  ======================
+``apb_pwdata[8]``  SS      -16.2, -6.9             104.5, 79.9
+``apb_pwdata[8]``  TT      -22.5, -17.9            86.1, 68.3
+``apb_pwdata[8]``  FF      -24.7, -23.5            75.3, 60.2
+``apb_pwdata[0]``  SS      827.5, 726.4            107.6, 117.5
+``apb_pwdata[0]``  FF      368.9, 365.0            69.9, 78.4
+=================  ======  ======================  ======================
 
 By port at SS, the late clock-to-output is 416.6 to 478.1 ps on
 ``out_data``, 427.4 to 467.2 ps on ``out_pilot``, 431.9 ps on
