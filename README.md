@@ -21,7 +21,7 @@ Release 1.3 adds one function, the sticky APB error flag `CTRL.ERROR`
 (bit 8 of CTRL), as a metal-only change on release 1.2's layout: 18 spare
 cells are taken into use and 31 nets are routed again on M1 to M5, and no
 cell is added, removed, moved or resized. Its release run from a clean
-clone has not ended yet (see Status); the figures below come from
+clone has not been made yet (see Status); the figures below come from
 development run 8, `make signoff` at commit df7aafd on release 1.2's
 build (`runs/development_8.rst`). Releases 1.2 (commit 4dfda44,
 `runs/release_1_2.rst`), 1.1 (commit 975152f, `runs/release_1_1.rst`) and
@@ -40,7 +40,7 @@ build (`runs/development_8.rst`). Releases 1.2 (commit 4dfda44,
 | Static IR drop | 3% per rail | 1.36% | 1.36% | 1.53% | met |
 | DRC, LVS | no error beyond a stock block's | 0 judged markers, routing check clean; LVS connectivity clean | the same | the same | met |
 | Equivalence, gate-level simulation | final netlist equal to synthesis and RTL | equal to the patched RTL's synthesized netlist and to its RTL; every run passes on both netlists | the same, release 1.2's RTL | the same | met |
-| Metal-only change | cells, base layers, pins, outline and the layers the change does not need held | 0 cells added, removed, resized or moved; base layers, pins, pin order, outline, V5 and M6 to M9 unchanged; masks M1 to M5 and V1 to V4 changed; 18 spares in use | -- | -- | met |
+| Metal-only change (release 1.3) | cells, base layers, pins, outline and the layers the change does not need held | 0 cells added, removed, resized or moved; base layers, pins, pin order, outline, V5 and M6 to M9 unchanged; masks M1 to M5 and V1 to V4 changed; 18 spares in use | -- | -- | met |
 | Vt mix | SLVT at most 32% | 6.6% | 6.6% | 5.5% | met |
 | Outline | frozen die 32,630 to 32,650 um^2, 1.6:1, 53% at placement | 228.528 x 142.830 um = 32,640.7 um^2, 521 rows, 53.3% | the same | the same | met, frozen |
 | M7 | at most two-thirds a region, a full-height third reserved | busiest region 30.6%, reserve of 1,200 tracks empty | 30.6% | 28.2% | met |
@@ -53,14 +53,15 @@ build (`runs/development_8.rst`). Releases 1.2 (commit 4dfda44,
 ## Status
 
 Release 1.2 (commit 4dfda44) is the last release that is signed off.
-Release 1.3 is at commit df7aafd: in development run 8 (a clone of df7aafd
-whose build folder held release 1.2's release build, so the base stages
-were taken as built) `make signoff` gave SIGNOFF PASS (29 checks), and
-`runs/development_8.rst` gives what the project checks, `make views` with
-its check, `signoff run --release` and `signoff lock` gave there. The
-release run, `make signoff` and the release bars in a clean clone of
-df7aafd with an empty build folder, was started in this work and had not
-ended when this was written, so release 1.3 is not yet released. Releases
+Release 1.3's change is complete and has passed in development run 8 (a
+clone of commit df7aafd whose build folder held release 1.2's release
+build, so the base stages were taken as built): `make signoff` gave
+SIGNOFF PASS (29 checks), and every project check but the views' passed
+there; at commit b9729e8, which mends the views' verdict script, the views
+check, `make bad-inputs` (each check failing on its faulty input) and
+`make views` passed on the same layout (`runs/development_8.rst`). Its
+release run, `make signoff` and the release bars in a clean clone with an
+empty build folder, has not been made, so release 1.3 is not released. Releases
 1.2 (4dfda44), 1.1 (975152f, block power 63.57 mW against the goal of
 58.7) and 1.0 (29b4e96) still build from their commits: the base of
 release 1.3 is release 1.2's flow on release 1.2's sources, and `make
@@ -95,8 +96,8 @@ Release 1.3 changes the function for the first time since release 1.2:
   with the locked limits, a frozen table against the base and goals of no
   added, removed, resized or moved cell.
 
-Closed: every target of the table above, the metal-only change held by
-sign-off's frozen table, equivalence with the patched RTL's synthesized
+Closed in development run 8: every target of the table above, the
+metal-only change held by sign-off's frozen table, equivalence with the patched RTL's synthesized
 netlist, and a scan entry run (a random shift into every chain, both
 resets at their minimum lengths, then the workload against the model on
 the final netlist), which fails with a core reset of 6 cycles.
@@ -104,12 +105,17 @@ the final netlist), which fails with a core reset of 6 cycles.
 
 Open and noticed:
 
-- The release run of release 1.3 and its record (`runs/release_1_3.rst`).
-- 1,548 endpoints moved in setup at SS by more than 0.05 ps against the
-  base and 800 in hold (`make slack-compare`), most of them APB
-  registers behind the rerouted reset, select and read-enable nets (up to
-  -68.6 ps of setup on 5 ns paths); core endpoints moved by at most 3.2
-  ps, and the worst slacks are the base's (`runs/development_8.rst`).
+- The release run of release 1.3 from a clean clone, with its record
+  (`runs/release_1_3.rst`), takes about four and a half hours and is the
+  next step. A run started at df7aafd was stopped once development run 8
+  had found the fault of the views' verdict script.
+- Against the base, 1,535 endpoints moved in setup at SS by more than
+  0.05 ps and 782 in hold (`make slack-compare`, `func`), most of them APB
+  registers behind the rerouted reset, select and read-enable nets: read
+  data bit 8, which now passes the flag's gates, lost 69.7 ps of setup on
+  its 5 ns path. Core endpoints moved by at most 3.2 ps, and every mode's
+  and corner's worst slack is the base's (`runs/development_8.rst`,
+  section 3).
 - The flag's flip-flop is a spare without scan, so its logic and its path
   into `apb_prdata[8]` are not tested by scan patterns.
 - The router does not check corner spacing against special wires, so the
@@ -265,10 +271,11 @@ simulation of the patched RTL and `signoff run signoff/tramore_cpr_eco.toml
 legality, supply connections, floorplan and scan targets) and `signoff run
 --early` on the globally placed database. `.ci/run` installs pytest, in a
 virtual environment in the build folder where the Python on the PATH
-refuses packages of its own. On a clean clone of commit b67b1af, with an
-empty HOME and environment and only the system's Python on the PATH, it
-passed in 44 minutes (2,613 s), at low priority beside two flow runs,
-against the 20 aimed at. The flow through global placement
+refuses packages of its own. On a clean clone of commit b9729e8, the
+last change to what CI runs, with an empty HOME and environment and only
+the system's Python on the PATH, it passed in 53 minutes (3,201 s), at low
+priority beside two flow runs and a sign-off run, against the 20 aimed at
+(44 minutes on commit b67b1af beside lighter load). The flow through global placement
 is most of it (synthesis 5 minutes, global placement 30).
 
 The sign-off of the level, from a clean checkout:
