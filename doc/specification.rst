@@ -1161,6 +1161,14 @@ points missed as before, and the outline of section 12.1 still holds the
 netlist at 54% utilization after placement. The RTL is frozen again at the
 commit that carries the change.
 
+Release 1.3 leaves the frozen RTL as it is and carries its change,
+``CTRL.ERROR``, as a patch that is applied to a copy (section 16), for the
+reason that the change is made in the metal layers on release 1.2's
+layout. The bench covers 100% of the lines (1,153) and 99.2% of the
+branches (352 of 355) of the patched RTL, every line and branch of the
+change among them. Three of the four branches missed before are still
+missed, and the unaligned access is now reached.
+
 16 Release 1.3 metal-only change
 ================================
 
