@@ -129,9 +129,9 @@ flush or timing. The findings are listed in the following table.
 |     | 100,000 cycles                     |          |                                    |                          |
 +-----+------------------------------------+----------+------------------------------------+--------------------------+
 | P3  | Seven mutants pass all eleven runs | low      | None in the RTL. SBY proofs of     | mutant proofs (section   |
-|     | and change no output: the resets   |          | equivalence, as for survivor 109,  | 14.3) where listed       |
-|     | of valid_pipe and divide_valid     |          | where they are written; the rest   | there, else not covered  |
-|     | removed, valid_pipe [1] or stage   |          | are listed as survivors that no    |                          |
+|     | and change no output: the resets   |          | equivalence, as for survivor 109,  | 14.3), the bank mutants  |
+|     | of valid_pipe and divide_valid     |          | where they are written; the rest   | by ``make bank-proofs``  |
+|     | removed, valid_pipe [1] or stage   |          | are listed as survivors that no    | from release 1.3         |
 |     | 2's enable stuck at 1, the reset   |          | test can catch                     |                          |
 |     | term removed from either bank      |          |                                    |                          |
 |     | enable, and the sample ring reset  |          |                                    |                          |

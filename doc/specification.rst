@@ -1109,6 +1109,14 @@ Unit report                           Every unit has placed cells, and every    
 Hand-off views                        LEF, SDC and Liberty agree with the       ``make signoff``
                                       database and a flat timing (views
                                       check)
+Scan entry                            After a random shift into every chain     ``make signoff``
+                                      and both resets at minimum length, the
+                                      workload matches the model (11.2)
+Spare check                           Every spare in place, unused ones on      ``make signoff``
+                                      their tie nets, those in use on design
+                                      nets (16.3)
+Base check                            The base's final database, DEF and        ``make signoff``
+                                      netlist equal release 1.2's (16.3)
 Mutant proofs                         Each surviving mutant changes no output   ``make
                                       (SBY)                                     mutant-proofs``
 Floorplan and scan settings           Utilization, keep-outs, pin sides,        CI
@@ -1117,9 +1125,8 @@ Floorplan and scan settings           Utilization, keep-outs, pin sides,        
                                       placed database
 ====================================  ========================================  ================
 
-CI runs ``signoff run signoff/tramore_cpr.toml --only lock,design,bench``,
-with mutants from the first landing whose testbench passes and coverage from
-RTL freeze. It also runs the flow through global placement, which fails on
+CI runs ``signoff run signoff/tramore_cpr_eco.toml --only
+lock,design,bench,coverage,mutants`` on the patched copy of release 1.3. It also runs the flow through global placement, which fails on
 an unconstrained endpoint, a constraint that matches nothing, an illegal
 macro or an unconnected supply, then ``signoff run --early`` on the placed
 database and the floorplan and scan settings check. ``make signoff`` runs the
@@ -1127,8 +1134,12 @@ whole flow to GDS, the command with ``--record`` and every check above, each
 to its verdict whatever the others gave. It ends with ``make bad-inputs``,
 which requires each project check to fail on a faulty copy of its input: a
 final database with every RVT cell made SLVT, the die one site wider and a
-supply wire over the M7 reserve, and two copies of the final netlist with
-chain 5 cut, once tied low and once crossed into chain 6.
+supply wire over the M7 reserve, two copies of the final netlist with
+chain 5 cut, once tied low and once crossed into chain 6, the scan entry
+run with a core reset of 6 cycles, and a copy of the base's netlist with
+one line added. ``make slack-compare`` reports every endpoint whose slack
+moved against the base, and ``make eco-masks`` the masks that the change's
+nets use.
 
 15 RTL freeze
 =============

@@ -116,6 +116,48 @@ MUTATIONS = {
     ]),
     # divider copy for the lost reset of divide_valid, which is in the solver
     "m_div_copy": ("tcpr_divider.sv", "tcpr_divider", []),
+    # bank survivor: the reset term removed from the window data bank enable
+    "m_window_bank": ("tcpr_energy_window.sv", "tcpr_energy_window", [
+        ("  assign data_enable = data_select | {BANKS{~core_rst_n}};",
+         "  assign data_enable = data_select;"),
+    ]),
+    # control: the gate of window data bank 0 held open
+    "c_window_bank": ("tcpr_energy_window.sv", "tcpr_energy_window", [
+        ("  assign data_enable = data_select | {BANKS{~core_rst_n}};",
+         "  assign data_enable = data_select | {{(BANKS-1){~core_rst_n}}, 1'b1};"),
+    ]),
+    # bank survivor: the reset term removed from the slicer energy bank enable
+    "m_energy_bank": ("tcpr_slicer.sv", "tcpr_slicer", [
+        ("  assign energy_enable = energy_select | {ENERGY_BANKS{~core_rst_n}};",
+         "  assign energy_enable = energy_select;"),
+    ]),
+    # control: the gate of energy bank 0 held open
+    "c_energy_bank": ("tcpr_slicer.sv", "tcpr_slicer", [
+        ("  assign energy_enable = energy_select | {ENERGY_BANKS{~core_rst_n}};",
+         "  assign energy_enable = energy_select | {{(ENERGY_BANKS-1){~core_rst_n}}, 1'b1};"),
+    ]),
+    # bank survivor: the reset term removed from the slicer sample bank enable
+    "m_sample_bank": ("tcpr_slicer.sv", "tcpr_slicer", [
+        ("  assign sample_enable = sample_select | {SAMPLE_BANKS{~core_rst_n}};",
+         "  assign sample_enable = sample_select;"),
+    ]),
+    # control: the gate of sample bank 0 held open
+    "c_sample_bank": ("tcpr_slicer.sv", "tcpr_slicer", [
+        ("  assign sample_enable = sample_select | {SAMPLE_BANKS{~core_rst_n}};",
+         "  assign sample_enable = sample_select | {{(SAMPLE_BANKS-1){~core_rst_n}}, 1'b1};"),
+    ]),
+    # bank survivor: the sample ring reset to its third bank
+    "m_sample_ring": ("tcpr_slicer.sv", "tcpr_slicer", [
+        ("      sample_select <= SAMPLE_BANKS'(1);",
+         "      sample_select <= SAMPLE_BANKS'(4);"),
+    ]),
+    # control: the sample ring reset to no bank
+    "c_sample_ring": ("tcpr_slicer.sv", "tcpr_slicer", [
+        ("      sample_select <= SAMPLE_BANKS'(1);",
+         "      sample_select <= SAMPLE_BANKS'(0);"),
+    ]),
+    # slicer copy for the window data that the window bank survivor changes
+    "m_slicer_copy": ("tcpr_slicer.sv", "tcpr_slicer", []),
     # control: the reset of live_pipe in the energy window is lost
     "c109": ("tcpr_energy_window.sv", "tcpr_energy_window", [
         ("      live_pipe  <= '0;\n", ""),

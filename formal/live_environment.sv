@@ -106,25 +106,30 @@ module live_environment
   // Checks
   // ---------------------------------------------------------------------------
 
-  // The two rules that the terms miter assumes of sl_live and the energy
-  // window miter of beat_live
+  // The two rules that the terms miter assumes of sl_live, the energy
+  // window miter of beat_live and the slicer bank miter of window_live
   logic beat_live_before;
+  logic window_live_before;
   logic sl_live_before;
   logic reset_n_before;
 
   always_ff @(posedge clk) begin
-    beat_live_before <= beat_live;
-    sl_live_before   <= sl_live;
-    reset_n_before   <= core_rst_n;
+    beat_live_before   <= beat_live;
+    window_live_before <= window_live;
+    sl_live_before     <= sl_live;
+    reset_n_before     <= core_rst_n;
   end
 
   always_comb begin
     if (!reset_n_before) begin
       assert (!beat_live);
+      assert (!window_live);
       assert (!sl_live);
     end
     if (beat_live_before && reset_n_before)
       assert (beat_live);
+    if (window_live_before && reset_n_before)
+      assert (window_live);
     if (sl_live_before && reset_n_before)
       assert (sl_live);
   end

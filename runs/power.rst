@@ -407,8 +407,10 @@ every cycle, the outputs differ. The proof of the solver's reset assumes two
 facts read from the solver's RTL and not proved: ``divide_valid`` feeds the
 divider alone, and the mutant's register can differ only in the cycle after
 a reset edge. The other three (the reset term removed from either bank
-enable, and the sample ring reset to its third bank) are not proved and are
-listed as survivors that no test can catch.
+enable, and the sample ring reset to its third bank) were not proved in
+release 1.2 and were listed as survivors that no test can catch. Release
+1.3's work proves them, and the reset term removed from the third bank
+enable, by SBY (``formal/delay_banks.sby``, ``make bank-proofs``).
 
 5 Development run 5
 ===================

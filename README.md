@@ -178,9 +178,14 @@ failing on nine faulty copies.
 - The abstract LEF carries no antenna data.
 - The rotating delay bank is written out three times (energy window data,
   slicer energies and samples) rather than as one shared module.
-- Three mutants of the release 1.2 change (the reset term removed from
-  either bank enable, the sample ring reset to its third bank) change no
-  output and are not proved; the project's draw did not pick them.
+- The bank mutants of the release 1.2 change (the reset term removed from
+  each of the three bank enables, the sample ring reset to its third bank)
+  are proved to change no output by SBY (`formal/delay_banks.sby`, `make
+  bank-proofs`, 48 minutes; `make bank-proofs-bad` sees each control fail).
+  As for mutant 109, joining the units' proofs rests on the top level's
+  connections, read from the RTL; two proofs run k-induction with lemmas
+  that name slicer registers, and one assumes that `window_live` falls only
+  at a reset. The new miters repeat much of the existing miters' port lists.
 - The sign-off power check needs routed wires, so the power methods were
   compared at the tree stage by an own estimate with release 1.1's
   activity (`runs/power.rst`, section 4.1).
