@@ -320,5 +320,7 @@ when its inputs' content changes), `make eco-source`, `make eco-synth`,
 `doc/spare_cells.csv` from the spares stage's database), `make views`,
 `make views-bad`,
 `make m7-report`, `make scan-flush`, `make mutant-proofs` and
-`make mutant-proofs-bad` (about 19 and 17 minutes, outside CI), and
+`make mutant-proofs-bad` (about 19 and 17 minutes before release 1.3's bank
+proofs joined them, which take 48 and 24 minutes alone as `make
+bank-proofs` and `make bank-proofs-bad`, outside CI), and
 `python3 tests/cases/generate.py` to rebuild the test cases from the model.
