@@ -43,6 +43,7 @@ is the global router's.
    development 6     sign-off, PASS  +5.0      0         +13.1     0         0      16,145       development_6.rst
    release 1.2       sign-off, PASS  +5.0      0         +13.1     0         0      16,145       release_1_2.rst
    development 7     sign-off, FAIL  +5.0      0         +13.1     --        4      16,145       development_7.rst
+   development 8     sign-off, PASS  +5.0      0         +13.1     --        0      16,145       development_8.rst
    ================  ==============  ========  ========  ========  ========  =====  ===========  ====================
 
 WNS and TNS are in ps, and a dash marks a figure that the run did not
@@ -62,7 +63,8 @@ outline and passed, the release bars included, and the release run of
 release 1.2 repeated it exactly from a clean clone. From development run 7
 on, the rows are release 1.3's metal-only change on release 1.2's layout,
 which has no global route of its own; the DRC column of development run 7
-gives the routing check's four markers.
+gives the routing check's four markers. Development run 8 passed with
+every project check and the release bars, after the views' verdict fix.
 
 The floorplan check was shown failing once on a copy of a placed database
 with one macro turned and one reserve stripe removed:

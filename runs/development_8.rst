@@ -147,6 +147,19 @@ and every faulty input failed its check as it must.
    views-bad: the views check failed on every faulty copy
    bad-inputs: every project check failed on its faulty input
 
+Then ``signoff run --record`` gave SIGNOFF PASS again (29 checks) and wrote
+the 17 recorded figures of ``tramore_cpr_eco`` into ``runs/signoff.csv``,
+``signoff run --release`` gave SIGNOFF PASS with 30 checks (the record
+compared) and nothing pending, and ``signoff lock`` passed. The release
+bars of the run itself had failed on the record alone, because the
+clone's update to b9729e8 during them had removed the rows that its
+``--record`` had written.
+
+.. code-block:: text
+
+   SIGNOFF PASS tramore_cpr_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   LOCK PASS
+
 The nets of the change touch the masks M1, V1, M2, V2, M3, V3, M4, V4 and
 M5 (``make eco-masks``). The views give ``apb_pwdata[8]`` setup and hold
 arcs to ``pclk`` (integration notes, section 13.2); at SS its setup is

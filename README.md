@@ -58,8 +58,9 @@ clone of commit df7aafd whose build folder held release 1.2's release
 build, so the base stages were taken as built): `make signoff` gave
 SIGNOFF PASS (29 checks), and every project check but the views' passed
 there; at commit b9729e8, which mends the views' verdict script, the views
-check, `make bad-inputs` (each check failing on its faulty input) and
-`make views` passed on the same layout (`runs/development_8.rst`). Its
+check, `make bad-inputs` (each check failing on its faulty input), `make
+views`, `signoff run --release` (SIGNOFF PASS, 30 checks, nothing pending)
+and `signoff lock` passed on the same layout (`runs/development_8.rst`). Its
 release run, `make signoff` and the release bars in a clean clone with an
 empty build folder, has not been made, so release 1.3 is not released. Releases
 1.2 (4dfda44), 1.1 (975152f, block power 63.57 mW against the goal of
