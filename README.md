@@ -108,8 +108,13 @@ Open and noticed:
 
 - The release run of release 1.3 from a clean clone, with its record
   (`runs/release_1_3.rst`), takes about four and a half hours and is the
-  next step. A run started at df7aafd was stopped once development run 8
-  had found the fault of the views' verdict script.
+  next step. A release run started at df7aafd was stopped in the base's
+  ECO stage, since it could not end within the session and its views
+  check would have failed on the verdict fault that development run 8
+  found. Its base, rebuilt from an empty build folder, equalled release
+  1.2's databases byte for byte up to the routed one (the global-route
+  database alone differs in bytes, and the routed database after it is
+  equal again).
 - Against the base, 1,535 endpoints moved in setup at SS by more than
   0.05 ps and 782 in hold (`make slack-compare`, `func`), most of them APB
   registers behind the rerouted reset, select and read-enable nets: read
