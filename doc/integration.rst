@@ -209,6 +209,13 @@ two-flop synchronizer, while the data, frozen during the transfer, is
 bounded to one core period (941 ps) with clock latency ignored. A status
 round trip takes about 24 ns (specification, section 10.4).
 
+The configuration crossing delivers one whole configuration while
+4 T_apb >= 19 T_core (specification, section 10.1): a core period of at
+most 1.05 ns with ``pclk`` at 5 ns, or ``pclk`` at no more than 224 MHz
+with the core clock at 941 ps. ``pclk`` may be slower. The core clock may
+be slower only within that bound, and outside it a queued apply can mix
+two configurations for up to three blocks.
+
 Both clocks must run while either reset is asserted, because every
 register but those of the two reset synchronizers takes a synchronous
 reset.
@@ -256,8 +263,10 @@ Reset          Minimum length      Returns to reset values                      
 
 A reset must last one handshake round trip of 4 x T_core + 4 x T_apb,
 23.8 ns at the periods of section 4 (specification, section 9.5). The
-lengths in the table cover it at those periods. With a slower clock on
-either side the round trip grows, and a reset must still cover it. The
+lengths in the table cover it at those periods. ``pclk`` may be slower,
+and the round trip then grows, which a reset must still cover. The core
+clock may be slower only within the bound of section 4 (specification,
+section 10.1), a core period of at most 1.05 ns with ``pclk`` at 5 ns. The
 two resets may be asserted and released in any order and may overlap.
 
 5.2 Release
@@ -288,12 +297,16 @@ is brought up in this order:
    LOAD[31:24] has advanced. LOAD[23:0] then holds the block b from which
    the core uses the new configuration.
 
-Every setting of one apply reaches the core together. The output of block
-b appears 8b + 209 cycles after beat 0. A staging write after step 3 waits
+Within the clock range of section 4, every setting of one apply reaches
+the core together. The outputs of the first beat of block b change at
+rising edge 8b + 209 of ``clk``, counted from the edge that sampled beat 0. A staging write after step 3 waits
 for the next apply, and a second write of 1 to CTRL.APPLY during a
-transfer is queued. After both resets the core requests the applied copy
-by itself, and the load that answers it is counted in LOAD like any
-other. The default values and the outcome of every access that meets
+transfer is queued. From the first rising edge of ``clk`` in the core
+reset the core requests the applied copy by itself, and the APB side
+answers during that reset once it is out of its own. The load that answers
+it is counted in LOAD like any other, so an apply written during the core
+reset after that answer has begun is loaded at a later block, and LOAD
+counts two loads. The default values and the outcome of every access that meets
 another are given in Tramore-CPR ports and registers (sections 2, 3
 and 5).
 
@@ -314,9 +327,10 @@ The APB reset clears it and the core reset does not. In releases 1.0 to
 
 The block takes four symbols on every ``clk`` cycle and never stalls, so it
 has no ready signal. ``in_valid`` may be low in any cycle, and an invalid
-beat is carried as zero data. Every beat, valid or not, appears on the
-output pins exactly 209 cycles after it was on the input pins (196.7 ns at
-941 ps), against a limit of 300. ``out_valid`` and ``out_pilot`` follow
+beat is carried as zero data. The outputs of every beat, valid or not,
+change at the 209th rising edge of ``clk`` after the edge that sampled the
+beat (196.7 ns at 941 ps), against a limit of 300, and the next edge, the
+210th, is the first to sample them. ``out_valid`` and ``out_pilot`` follow
 the input's flags, ``out_block`` marks the first beat of each block of 8,
 and ``out_gain`` holds that block's gain for its 8 beats. The fit covers
 the last 256 beats, so for the first 256 beats after the core reset it

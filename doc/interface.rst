@@ -102,10 +102,15 @@ transfer in flight completes, the staging registers as they are then are
 copied into the applied copy and a new transfer starts. More writes while
 one is queued add nothing. Writing 0 to CTRL.APPLY has no effect.
 
-After the core reset the core uses the default configuration and requests
-the applied copy by itself. The APB side answers with a transfer of the
-applied copy, without copying the staging registers, once it is out of its
-own reset. If a transfer is already in flight, that one serves.
+From the first rising edge of ``clk`` in the core reset the core requests
+the applied copy by itself, and after the reset it uses the default
+configuration until it loads. The APB side answers the request during the
+core reset, once it is out of its own reset and idle, with a transfer of
+the applied copy, without copying the staging registers, and the core loads
+it after the reset at block 1 or later. If a transfer is already in
+flight, that one serves. A write of 1 to CTRL.APPLY after the APB side has
+taken the request is queued behind this transfer, as for any transfer in
+flight.
 
 4 Status transfer
 =================
@@ -120,8 +125,10 @@ A core reset leaves them as they are until the core sends new values.
 =====================
 
 Requests can meet on a register, on a crossing between the clocks or on a
-memory. Where two of them fall on one ``pclk`` edge, a read returns the value
-from before that edge. The crossings behind these outcomes are described in
+memory. Where two of them fall on one ``pclk`` edge, a read returns the
+value from before that edge. A read returns the registers as they stand at
+the rising edge of ``pclk`` that ends its setup phase, so a change at that
+edge is not seen. The crossings behind these outcomes are described in
 the specification (Tramore-CPR carrier phase and gain tracker, section 10).
 The outcome of every case is given in the following table.
 
@@ -148,14 +155,15 @@ The outcome of every case is given in the following table.
 | cycle in which a transfer          | apply is queued or the core's request starts another transfer.     |
 | completes                          |                                                                    |
 +------------------------------------+--------------------------------------------------------------------+
-| CTRL.APPLY is written with 1 while | The write is taken as usual. The staging registers are copied and  |
-| the core is in reset               | the transfer waits for the core. After the core reset the same     |
-|                                    | transfer serves the core's own request, and the core loads it at   |
-|                                    | block 1 or later.                                                  |
+| CTRL.APPLY is written with 1 while | The write is taken as usual. Unless it comes before the APB side   |
+| the core is in reset               | has taken the core's request, a transfer of the applied copy is    |
+|                                    | already in flight, and the write queues one apply. The core then   |
+|                                    | loads the applied copy at block 1 or later, and the new            |
+|                                    | configuration at a later block, and LOAD counts both loads.        |
 +------------------------------------+--------------------------------------------------------------------+
 | CTRL.APPLY is written with 1 in    | The write is taken as usual, and the staging registers, still at   |
 | the first access after the APB     | their defaults, are copied. The transfer also serves a request     |
-| reset                              | that the core raised after its own reset.                          |
+| reset                              | that the core raised in its own reset.                             |
 +------------------------------------+--------------------------------------------------------------------+
 | CTRL.APPLY is written with 1 in    | The write takes precedence. One transfer carries the staging       |
 | the pclk cycle in which the APB    | registers copied by the write and serves the core's request as     |
@@ -208,14 +216,16 @@ The outcome of every case is given in the following table.
 |                                    | reset refreshes the copies with a complete set.                    |
 +------------------------------------+--------------------------------------------------------------------+
 | Both resets together, overlapping  | Each side behaves as for its own reset. After both, the core runs  |
-| in any way                         | on the default configuration from beat 0 and requests the applied  |
-|                                    | copy, which the APB side sends at its defaults unless an apply     |
-|                                    | comes first. LOAD then shows a load count of 1.                    |
+| in any way                         | on the default configuration from beat 0. Its request, raised in   |
+|                                    | its reset, is answered with the applied copy at its defaults       |
+|                                    | unless an apply comes first. LOAD then shows a load count of 1, or |
+|                                    | 2 where an apply was queued behind the transfer for the core's     |
+|                                    | request.                                                           |
 +------------------------------------+--------------------------------------------------------------------+
 | An input beat in the first cycle   | Beats before the third rising edge of clk after rst_n rises are    |
 | after the core reset               | ignored. The beat at that edge is beat 0 and is processed like any |
-|                                    | other. Its output appears LATENCY cycles later, and every out_*    |
-|                                    | port is 0 until then.                                              |
+|                                    | other. Its outputs change at the LATENCY-th rising edge after that |
+|                                    | edge, and every out_* port is 0 until then.                        |
 +------------------------------------+--------------------------------------------------------------------+
 | An APB access in the first cycle   | apb_pready stays 0 until the second rising edge of pclk after      |
 | after the APB reset                | presetn rises, so the access takes wait states and then completes  |

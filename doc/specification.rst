@@ -434,6 +434,14 @@ Final derotator, ``out_gain``  C(b + 15)
 Snapshot b + 15 covers blocks b - 16 to b + 15, so its window is centred on
 block b, within half a block.
 
+The window of C(b - 8) is centred about 24 blocks back, so the tracker
+follows a laser phase drift only up to a limited rate: in the reference
+model's run of 16QAM with a pilot every 32 symbols, noise of 1 ADC step
+rms on I and on Q and the default configuration, it followed 4.6e-5 turn
+per symbol over 34 turns with every output symbol nearest its sent point,
+and lost lock from 4.7e-5 to 4.8e-5 turn per symbol on, by the seed of the
+noise (Drift range, section 2).
+
 5.6 Divider
 -----------
 
@@ -479,8 +487,9 @@ The final derotator takes each symbol of block b from the symbol delay, with
 its E(k) from the energy pair, and derotates it by C(b + 15) with the
 formulas of section 3.3. The result is the output symbol.
 
-The outputs of beat n appear at the output port LATENCY core cycles after
-the beat was on the input port, for every beat, valid or not. ``out_valid``
+The outputs of a beat that a rising edge of ``clk`` samples change at the
+LATENCY-th rising edge after it, and the next edge is the first to sample
+them. This holds for every beat, valid or not. ``out_valid``
 is ``in_valid`` delayed and ``out_pilot`` is the registered pilot flag
 delayed, so both are 0 for an invalid beat. The data of an invalid beat is 0.
 ``out_block`` is 1 on the output of each beat 8b and 0 otherwise, and
@@ -495,7 +504,9 @@ exceed 300 cycles.
 =========
 
 The latency from the input port to the output port is LATENCY = 209 core
-cycles for every beat, against a limit of 300. The stages of the RTL are
+cycles for every beat, against a limit of 300: the outputs of a beat that a
+rising edge of ``clk`` samples change at the 209th rising edge after it, and
+the next edge, the 210th, is the first to sample them. The stages of the RTL are
 listed in the following table, in cycles from the beat on the input port.
 
 ==============================================  ===========  ==========
@@ -636,10 +647,12 @@ APB (``presetn``)  Staging registers, CTRL, status copies,     Everything in the
                    applied copy from the fourth cycle
 =================  ==========================================  =========================================
 
-After a core reset the core runs on the default configuration and requests
-the applied copy (section 10.2). An APB reset sends nothing by itself. After
-both resets the core's request is answered with the applied copy at its
-defaults, so LOAD reads a load count of 1 once the status has crossed.
+From the first rising edge of ``clk`` in a core reset the core requests the
+applied copy, and after the reset it runs on the default configuration until
+it loads (section 10.2). An APB reset sends nothing by itself. After both
+resets the core's request is answered with the applied copy at its defaults,
+so LOAD reads a load count of 1 once the status has crossed, or 2 where an
+apply was queued behind the transfer for the core's request.
 
 9.5 Minimum reset lengths
 -------------------------
@@ -686,6 +699,13 @@ four-phase handshake:
 4. The core sees the request low and drops the acknowledge. The transfer is
    complete when the APB side sees the acknowledge low.
 
+The core's units take the loaded values over the next 27 core cycles, the
+slicer's reliability table last. The handshake keeps the next load at least
+32 core cycles later while 4 T_apb >= 19 T_core, which means a core period
+of at most 1.05 ns at T_apb = 5 ns, or ``pclk`` at no more than 224 MHz at
+T_core = 0.941 ns. Outside that range a queued apply can mix two
+configurations for up to three blocks.
+
 The applied copy is then free again, and a queued apply starts the next
 transfer. The APB side starts a transfer only while its synchronized
 acknowledge is low. The block at which a load takes effect depends on the
@@ -699,17 +719,22 @@ are constrained with a datapath-only maximum delay of one core period
 (0.941 ns). The request reaches the receiving side through two flip-flops,
 so it always trails the data by more than that.
 
-10.2 Core request after its reset
----------------------------------
+10.2 Core request from its reset
+--------------------------------
 
-After a core reset the core runs on the default configuration and raises a
-request of its own, which crosses through a ``tcpr_sync`` like the others.
-The APB side answers it, once it is out of its own reset and idle, with a
-transfer of the applied copy as it stands, without copying the staging
-registers. A transfer that the core sees after its reset serves the request
-too. The core drops its request when it loads. The load is recorded in LOAD
-and unlocks the pilot grid like any other. While a transfer that answers the
-core is in flight, ``CTRL.APPLY`` reads 1 and a write of 1 to it is queued.
+From the first rising edge of ``clk`` in a core reset the core raises a
+request of its own, which crosses through a ``tcpr_sync`` like the others,
+and after the reset it runs on the default configuration until it loads.
+The APB side answers the request during that reset, once it is out of its
+own reset and idle, with a transfer of the applied copy as it stands,
+without copying the staging registers, and the core loads it after the
+reset, at block 1 or later. A transfer that the core sees after its reset
+serves the request too. The core drops its request when it loads. The load
+is recorded in LOAD and unlocks the pilot grid like any other. While a
+transfer that answers the core is in flight, ``CTRL.APPLY`` reads 1 and a
+write of 1 to it is queued, so an apply written during the core reset after
+the APB side has taken the request is loaded at a later block than the
+applied copy, and LOAD counts both loads.
 
 10.3 Resets during a configuration transfer
 -------------------------------------------
@@ -727,9 +752,9 @@ reset, but the applied copy keeps its value until the fourth edge and only
 then returns to its defaults. A core that has already seen the request can
 still load while the dropped request passes its synchronizer, at most about
 four core cycles (3.8 ns) after the request falls. That is well inside the
-three ``pclk`` periods (15 ns) for which the applied copy is held. The core
-therefore always holds the complete old or the complete new configuration,
-and LOAD shows which. After the reset the applied copy is at its defaults
+three ``pclk`` periods (15 ns) for which the applied copy is held. Within
+the clock range of section 10.1 the core therefore always holds the
+complete old or the complete new configuration, and LOAD shows which. After the reset the applied copy is at its defaults
 while the core keeps what it had, until the next ``CTRL.APPLY`` or core
 reset. The delayed clear does not delay the release. The applied copy leaves
 reset with the rest of the APB side, so that an apply in the first access

@@ -79,3 +79,16 @@ with one macro turned and one reserve stripe removed:
    check_floorplan: 5 checks failed
 
 Figures that rest on the register file's typical-only Liberty are estimates.
+
+2 Model runs
+============
+
+Runs of the reference model alone that give a figure of the documents are
+listed in the following table.
+
+=====================================  ===================================  ================
+Run                                    Figure                               Record
+=====================================  ===================================  ================
+Drift range, two seeds, six rates      Drift that the tracker follows,      drift_range.rst
+                                       specification section 5.5
+=====================================  ===================================  ================

@@ -237,6 +237,23 @@ failing on nine faulty copies.
   of one run only.
 - Nothing fences the units, and they do not follow the data from west to
   east (specification, section 12.3).
+- The tracker follows a laser phase drift only up to about 4.6e-5 turn per
+  symbol: the reference model, on 16QAM with a pilot every 32 symbols, 1
+  step of noise and the default configuration, lost lock from 4.7e-5 to
+  4.8e-5 on, by the seed (`model/drift_range.py`, `runs/drift_range.rst`;
+  specification, section 5.5). The provisional derotator's fit, C(b - 8),
+  is centred about 24 blocks back; a nearer one is a change of the
+  schedule. No RTL simulation of these streams was made.
+- The configuration crossing delivers one whole configuration only while
+  4 T_apb >= 19 T_core, which the rated clocks meet (a core period of at
+  most 1.05 ns at the 5 ns `pclk`, or `pclk` at no more than 224 MHz at
+  941 ps). Outside that range a queued apply can mix two configurations
+  for up to three blocks, since the slicer takes the reliability table 27
+  core cycles after the load (specification, section 10.1).
+- The core raises its request for the applied copy from the first clock
+  edge of its reset, so an apply written during a core reset is loaded
+  after the applied copy, at a later block, and LOAD counts two loads
+  (specification, section 10.2).
 
 ## Layout of the repository
 
