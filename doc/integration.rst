@@ -297,18 +297,18 @@ is brought up in this order:
    LOAD[31:24] has advanced. LOAD[23:0] then holds the block b from which
    the core uses the new configuration.
 
-Within the clock range of section 4, every setting of one apply reaches
-the core together. The outputs of the first beat of block b change at
-rising edge 8b + 209 of ``clk``, counted from the edge that sampled beat 0. A staging write after step 3 waits
-for the next apply, and a second write of 1 to CTRL.APPLY during a
-transfer is queued. From the first rising edge of ``clk`` in the core
-reset the core requests the applied copy by itself, and the APB side
-answers during that reset once it is out of its own. The load that answers
-it is counted in LOAD like any other, so an apply written during the core
-reset after that answer has begun is loaded at a later block, and LOAD
-counts two loads. The default values and the outcome of every access that meets
-another are given in Tramore-CPR ports and registers (sections 2, 3
-and 5).
+Within the clock range of section 4, every setting of one apply reaches the
+core together. The outputs of the first beat of block b change at rising
+edge 8b + 209 of ``clk``, counted from the edge that sampled beat 0. A
+staging write after step 3 waits for the next apply, and a second write of 1
+to CTRL.APPLY during a transfer is queued. From the first rising edge of
+``clk`` in the core reset the core requests the applied copy by itself, and
+the APB side answers during that reset once it is out of its own. The load
+that answers it is counted in LOAD like any other, so an apply written
+during the core reset after that answer has begun is loaded at a later
+block, and LOAD counts two loads. The default values and the outcome of
+every access that meets another are given in Tramore-CPR ports and registers
+(sections 2, 3 and 5).
 
 The fitted THETA, KAPPA and GAIN can be read at any time. The fit index
 in their upper half tells which fit a value belongs to, and it advances in
@@ -332,9 +332,9 @@ change at the 209th rising edge of ``clk`` after the edge that sampled the
 beat (196.7 ns at 941 ps), against a limit of 300, and the next edge, the
 210th, is the first to sample them. ``out_valid`` and ``out_pilot`` follow
 the input's flags, ``out_block`` marks the first beat of each block of 8,
-and ``out_gain`` holds that block's gain for its 8 beats. The fit covers
-the last 256 beats, so for the first 256 beats after the core reset it
-rests on a partly filled window.
+and ``out_gain`` holds that block's gain for its 8 beats. The fit covers the
+last 256 beats, so for the first 256 beats after the core reset it rests on
+a partly filled window.
 
 8 Scan
 ======

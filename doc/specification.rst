@@ -489,13 +489,13 @@ formulas of section 3.3. The result is the output symbol.
 
 The outputs of a beat that a rising edge of ``clk`` samples change at the
 LATENCY-th rising edge after it, and the next edge is the first to sample
-them. This holds for every beat, valid or not. ``out_valid``
-is ``in_valid`` delayed and ``out_pilot`` is the registered pilot flag
-delayed, so both are 0 for an invalid beat. The data of an invalid beat is 0.
-``out_block`` is 1 on the output of each beat 8b and 0 otherwise, and
-``out_gain`` holds the gain of C(b + 15) for the 8 outputs of block b. Before
-the output of beat 0, ``out_valid``, ``out_block``, ``out_pilot``,
-``out_data`` and ``out_gain`` are 0.
+them. This holds for every beat, valid or not. ``out_valid`` is ``in_valid``
+delayed and ``out_pilot`` is the registered pilot flag delayed, so both are
+0 for an invalid beat. The data of an invalid beat is 0. ``out_block`` is 1
+on the output of each beat 8b and 0 otherwise, and ``out_gain`` holds the
+gain of C(b + 15) for the 8 outputs of block b. Before the output of beat 0,
+``out_valid``, ``out_block``, ``out_pilot``, ``out_data`` and ``out_gain``
+are 0.
 
 LATENCY is fixed by the pipeline and is given in section 7. It must not
 exceed 300 cycles.
@@ -506,8 +506,9 @@ exceed 300 cycles.
 The latency from the input port to the output port is LATENCY = 209 core
 cycles for every beat, against a limit of 300: the outputs of a beat that a
 rising edge of ``clk`` samples change at the 209th rising edge after it, and
-the next edge, the 210th, is the first to sample them. The stages of the RTL are
-listed in the following table, in cycles from the beat on the input port.
+the next edge, the 210th, is the first to sample them. The stages of the RTL
+are listed in the following table, in cycles from the beat on the input
+port.
 
 ==============================================  ===========  ==========
 Stage                                           Cycles       Budget
@@ -699,19 +700,19 @@ four-phase handshake:
 4. The core sees the request low and drops the acknowledge. The transfer is
    complete when the APB side sees the acknowledge low.
 
-The core's units take the loaded values over the next 27 core cycles, the
-slicer's reliability table last. The handshake keeps the next load at least
-32 core cycles later while 4 T_apb >= 19 T_core, which means a core period
-of at most 1.05 ns at T_apb = 5 ns, or ``pclk`` at no more than 224 MHz at
-T_core = 0.941 ns. Outside that range a queued apply can mix two
-configurations for up to three blocks.
-
 The applied copy is then free again, and a queued apply starts the next
 transfer. The APB side starts a transfer only while its synchronized
 acknowledge is low. The block at which a load takes effect depends on the
 phase of the two clocks, which is why LOAD records it. The block number
 wraps modulo 2^24 and the load count modulo 256. After a core reset the
 earliest block that a load can reach is block 1.
+
+The core's units take the loaded values over the next 27 core cycles, the
+slicer's reliability table last. The handshake keeps the next load at least
+32 core cycles later while 4 T_apb >= 19 T_core, which means a core period
+of at most 1.05 ns at T_apb = 5 ns, or ``pclk`` at no more than 224 MHz at
+T_core = 0.941 ns. Outside that range a queued apply can mix two
+configurations for up to three blocks.
 
 The data paths from the applied copy to the core copy, and from the core's
 status snapshot to the APB copies (section 10.4), have no synchronizer. They
@@ -753,12 +754,12 @@ then returns to its defaults. A core that has already seen the request can
 still load while the dropped request passes its synchronizer, at most about
 four core cycles (3.8 ns) after the request falls. That is well inside the
 three ``pclk`` periods (15 ns) for which the applied copy is held. Within
-the clock range of section 10.1 the core therefore always holds the
-complete old or the complete new configuration, and LOAD shows which. After the reset the applied copy is at its defaults
-while the core keeps what it had, until the next ``CTRL.APPLY`` or core
-reset. The delayed clear does not delay the release. The applied copy leaves
-reset with the rest of the APB side, so that an apply in the first access
-after the reset is taken.
+the clock range of section 10.1 the core therefore always holds the complete
+old or the complete new configuration, and LOAD shows which. After the reset
+the applied copy is at its defaults while the core keeps what it had, until
+the next ``CTRL.APPLY`` or core reset. The delayed clear does not delay the
+release. The applied copy leaves reset with the rest of the APB side, so
+that an apply in the first access after the reset is taken.
 
 10.4 Status transfer
 --------------------
